@@ -1,0 +1,153 @@
+========================
+Eunice-PME Design Review
+========================
+
+1 Review
+========
+
+The architecture was reviewed before design work against the requirements
+alone, by reviewers who had no part in it. Only faults that could be shown with
+a failing case were reported. The table below keeps every finding under its
+number, with the fix now in the Eunice-PME Specification and the test or run
+that covers it. The bench runs are those of the self-checking top-level
+testbench, and synthesis figures are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 32-byte pattern ends at offset 0 of beat b, so byte 2b + 1 is also
+       in its slice. Counted from the live 64-byte history, a wait of 8 beats
+       after queue entry loses byte 2b - 31, and the lane compares a wrong
+       first byte. Bank 0 candidates reach this age while every queue holds
+       fewer than 5 entries.
+     - high
+     - No beat is accepted more than 15 beats after a candidate that has not
+       taken its slice (7 beats after queue entry), derived byte by byte from
+       the lane copy. The lane asserts the distance. Specification, sections
+       6.1 and 9.3.
+     - Bench run age, in which the pattern held to the limit by contention
+       matches and a copy with its first byte changed does not. Not yet
+       covered.
+   * - R2
+     - Queue A holds position 9 for bank 2, queue B holds 10 for bank 2 and
+       then 12 for bank 0, queue C holds 13 for bank 0. Lane 0 emits 13
+       before 12, and with one hit held for each lane the merge deadlocks.
+       Also, 16 candidates to bank 0 and then three hits a beat on banks 1 to
+       3 fill the merge while the watermark waits.
+     - high
+     - A hit FIFO for each lookup, in position order. A grant needs a free
+       entry in that FIFO. The merge releases the oldest beat only past the
+       watermark. Specification, sections 6.2 to 6.4.
+     - Bench run order, with both cases, hits in model order and a progress
+       watchdog. Not yet covered.
+   * - R3
+     - m_axis_tready is low for 1,000 cycles while 64-byte packets without
+       hits arrive. No candidate is queued, so the ingress keeps accepting,
+       and 31 end-of-packet records overflow the merge. A hit held meanwhile
+       has a 7-bit tag that wraps.
+     - high
+     - End-of-packet room and tag span are accept rules at the ingress, with
+       8-bit tags. Specification, sections 6.1 and 9.6.
+     - Bench run stall, with that stall and release (every packet closed
+       once and in order), the same with one hit held, and random
+       m_axis_tready. Not yet covered.
+   * - R4
+     - A: rst_n is low for 20 cycles while a queue holds write pointer 9 and
+       read pointer 4. The clock gate's enable stays 0, the pointers keep
+       their values, and 5 stale candidates are verified against new traffic.
+       B: rst_n falls 300 ps after an edge with s_axis_tvalid high, tready is
+       still 1 at the next edge, and the beat is lost.
+     - high
+     - The reset is ORed into every clock gate enable of a group with a
+       reset. s_axis_tready, m_axis_tvalid and apb_pready are ANDed with the
+       synchronizer output, which falls at once. Specification, section 7.2.
+     - Bench run core_reset (both cases, port checks during reset and an
+       access in the first cycle after it), and apb_reset for apb_pready. Not
+       yet covered.
+   * - R5
+     - A table write raises the request, and rst_n is low for 3 ns between
+       pclk edges. The core leaves reset with the acknowledge low and waits
+       for the request to fall, while the APB side waits for the acknowledge.
+       pready never rises.
+     - high
+     - A third synchronizer, cleared by rst_n and released on pclk, ends
+       pending core accesses with PSLVERR. The core answers a request still
+       high after its reset with an error and no table access. Specification,
+       sections 7.2 and 7.3.
+     - Bench run core_reset, with that pulse during a table write and during
+       a counter read, and an APB access in the first cycle after each reset.
+       Not yet covered.
+   * - R6
+     - A: patterns "abab" (bank 0) and "baba" (bank 1) on a stream
+       "abab...". Each beat gives two hits, so one record a cycle halves the
+       rate to 1,000 bytes per kcycle. B: four patterns of 4, 8, 12 and 16
+       key bytes end at one byte, in banks 0 to 3, and a pipelined watermark
+       pushes the fourth hit to 17 cycles.
+     - high
+     - Two hits to a record with position steps. The XOR trees take one
+       stage, which gives the watermark its stage. The ingress limits the
+       records waiting in the merge. Above two hits a beat the hit stream sets the rate, as the
+       Eunice-PME Interface states. Specification, sections 6.1 and 9.1.
+     - Bench run rate for case A (at least 1,980 bytes per kcycle) and bench
+       run latency for case B (every hit within 16 cycles). Not yet covered.
+   * - R7
+     - Pattern "01 00 00 00 00" can only key on "00 00 00 00". In a run of
+       1,000 zero bytes both offsets of group 0 read one row of one bank every
+       beat, and the run moves at about 1,030 bytes per kcycle.
+     - high
+     - Candidates of both offsets with one index in a beat share one queue
+       entry with a two-bit offset mask, and the lane compares both
+       alignments. Specification, section 3.4.
+     - Bench run rate, which needs that run at 1,980 bytes per kcycle or more
+       with no false hit. Not yet covered.
+   * - R8
+     - "passwd" and "/passwd" are shorter than 8 bytes, so only group 0 can
+       take them, and both key on "sswd". A key word holds one index, so one
+       pattern would never be reported. Likewise ".exe", "cmd.exe" and
+       "ftp.exe".
+     - medium
+     - Distinct keys within a group and at most 256 keys a group are the
+       loadability rule. The builder moves patterns between groups and
+       otherwise rejects the set, naming the pattern. The Eunice-PME
+       Interface, section 7.4, states the limit.
+     - ``tests/test_model.py``, in which the builder rejects that pair by
+       name, and bench run workload, in which a full set of 1,024 loadable
+       patterns loads and matches. Neither is covered yet.
+   * - R9
+     - Three groups give 768 key slots for 1,024 patterns. Five groups give
+       10 candidates a beat, and all on one bank take 10 cycles, 200 bytes
+       per kcycle against the floor of 250.
+     - medium
+     - KEY_GROUPS stays 4, and the cell estimate is corrected from the first
+       synthesis. Specification, section 2.
+     - The first synthesis's cell count, recorded in ``runs/`` with this
+       reasoning. Not yet covered.
+   * - R10
+     - 1,632 SRAM inputs need hold buffers, scan shift about 3,100, every
+       switching port one (1,230), and the pass-through ranks about 250 um of
+       repeated wire, at least 6,700 cells before setup repair against 6,000
+       planned. The flop column also adds to 11,440, not 11,140.
+     - medium
+     - About 55,000 cells after routing and 11,500 flops are planned. Macro
+       halos leave room for five hold buffers an input. The ECO's 3% of
+       instances is counted on the routed design. Specification, section 9.8.
+     - The cell, flop and buffer counts of the first synthesis, and again
+       after placement and routing, recorded in ``runs/``. Not yet covered.
+
+2 Found sound
+=============
+
+The review found these parts of the architecture sound: the macro sizes, pins
+and timing against the kit's views, the die of 260 x 162.5 um for 1.6:1 at 52%,
+the pin counts on each edge, the table encodings in 21 and 32 bits, the
+single-hit latency and the pass-through's two ranks, the floor of exactly 250
+bytes per kcycle with every lookup on one bank, 24 chains of at most 550 flops,
+and about 1.4 W/mm² with a static drop under 3% for bump feed points on a
+50 um pitch.

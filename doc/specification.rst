@@ -1,0 +1,767 @@
+========================
+Eunice-PME Specification
+========================
+
+1 Design
+========
+
+Eunice-PME is a perfect-hash multi-string match engine in ASAP7 at 1.0 GHz.
+It scans a packet stream of 2 bytes a cycle for up to 1,024 patterns of 4 to
+32 bytes and reports every match, in stream order, on a 32-bit hit stream. A
+520-bit bus from the parser to the flow engine crosses the block with a fixed
+latency of two cycles. The block is one flat level, ``pme``, with top module
+``pme_top``, 20 SRAM macros and about 55,000 standard cells planned after
+routing.
+
+A match is found in two steps. Hashing proposes at most one candidate for each
+end byte and key length, and a verify lane compares that candidate byte by byte
+against the stream history. Patterns are split by length into four key groups,
+hashed on their last 4, 8, 12 or 16 bytes. This is the length-grouped split of
+"Parallel Combining Different Approaches To Multi-Pattern Matching For
+FPGA-Based Security Systems" (sections IV and V). The window fan-out and the
+compare reduction are the pipelined trees of the same paper, section IV.F.
+
+The block is kept flat because 55,000 cells route in one run, no unit repeats
+at a size worth hardening, and the pass-through bus crosses the whole block
+anyway.
+
+Ports, registers, the hit record and table access are specified in the
+Eunice-PME Interface.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. Lookup n = 2g + o serves key
+group g (0 to 3) at byte offset o (0 or 1).
+
+================  ==================================  =====  ================================================
+Unit              Module                              Count  Function
+================  ==================================  =====  ================================================
+Ingress           ``pme_ingress``                     1      AXI4-Stream slave, 64-byte history, tags,
+                                                             packet positions, accept rules
+Fan-out           ``pme_fanout``                      1      registered key copies for the hashers, one
+                                                             history copy for each lane channel
+Hasher            ``pme_hasher``                      8      linear XOR hash of the key, one stage
+Lookup            ``pme_lookup``                      8      displacement read, slot correction, key read,
+                                                             candidate check, offset merge
+Candidate queue   ``pme_cand_queue``                  8      16-entry FIFO for each lookup, in tag order
+Bank arbiter      ``pme_bank_arbiter``                4      oldest-first grant and steering in one cycle
+Verify lane       ``pme_verify_lane``                 4      pattern read, window slice, two comparators
+Merge             ``pme_merge``                       1      hit FIFOs, end-of-packet FIFO, watermark,
+                                                             release, record packing, AXI4-Stream master
+Pass-through      ``pme_passthrough``                 1      two register ranks of 520 bits
+Registers         ``pme_apb``, ``pme_regs``           1      APB slave on pclk, crossing, control, table
+                                                             commands, counters
+Wrappers          ``pme_sram_*``,                            macros, ICG cells, synchronizers
+                  ``pme_clock_gate``, ``pme_sync``,
+                  ``pme_reset_sync``
+================  ==================================  =====  ================================================
+
+KEY_GROUPS is the sizing parameter, with key length L = 4(g + 1) bytes for
+g = 0 to KEY_GROUPS - 1. It stays 4 (R9). Three groups give 768 key slots for
+1,024 patterns. Five groups give 10 lookups a beat, and with all of them on one
+bank a beat takes 10 cycles, which is 200 bytes per kcycle against the floor of
+250. Four is the only count that meets both. If the first synthesis is far from
+the estimate of section 9.8, the estimate is corrected there and KEY_GROUPS is
+not changed.
+
+3 Data path
+===========
+
+3.1 Positions and tags
+----------------------
+
+A beat carries two bytes. Byte 0 (``s_axis_tdata[7:0]``, offset 0) is the
+earlier in the stream, byte 1 (``s_axis_tdata[15:8]``, offset 1) the later.
+Every accepted beat gets an 8-bit tag, one more than the previous beat's. Tags
+are used for ordering only, and a is older than b when b - a (mod 256) is 1 to
+127.
+
+The packet beat number pbeat counts beats from the start of the packet and
+saturates at 32,767. The packet position of a byte is p = 2 pbeat + offset, and
+the bytes seen at that byte are p + 1. tlast ends a packet, and the next beat
+starts a new one at pbeat 0.
+
+3.2 Pipeline
+------------
+
+The pipeline is listed below by clock edge, where edge 0 is the edge that
+accepts the beat. Edges 0 to 8 are as implemented in the front-end RTL, and
+edges 9 to 13 as the back end is designed.
+
+====  ==========================================================  ==============
+Edge  Work                                                        Place
+====  ==========================================================  ==============
+0     beat registered at the s_axis interface                     south middle
+1     history shift, tag, packet position, lookup enables         south middle
+2     fan-out copies for the hashers and the lane channels        south
+3     XOR trees registered                                        south
+4     displacement macro read (address is the bucket)             south
+5     slot correction, key macro read                             south
+6     key word registered                                         south
+7     candidate check, offset merge, candidate and end of packet  south
+8     candidate written into its queue                            middle
+9     grant and steering, pattern bank read                       middle, banks
+10    pattern row and window slice registered in the lane         lane channel
+11    compare under the length mask, hit written into its FIFO    lane, middle
+12    release of the beat past the watermark, ordering            middle
+13    packing into the m_axis register                            middle
+====  ==========================================================  ==============
+
+Edges 1 to 8 do not stall, and all holding is done at the ingress (section 6.1).
+The displacement word drives the key macro address in the cycle after its read,
+and the key word is registered at edge 6. A stage that can stall keeps a
+registered copy of any macro output that it uses.
+
+3.3 Hash
+--------
+
+The hash of group g is linear over GF(2). The key of end byte e is the L bytes
+ending at e, with k[0] the byte at e (the newest), k[1] the byte at e - 1, and
+so on to k[L - 1]. Input bit i (0 to 8L - 1) is bit i mod 8 of k[i / 8]. The
+30-bit hash h is the XOR of column(g, i) over the input bits i that are 1.
+Column is the constant function below (32-bit unsigned arithmetic, wrapping).
+It is ``pme_pkg::hash_column`` in the RTL, and the model computes the same
+values bit for bit.
+
+.. code-block:: systemverilog
+
+   function automatic logic [29:0] hash_column(input int unsigned group, input int unsigned bit_index);
+     logic [31:0] x;
+     x = 32'h9E3779B9 ^ (32'(group) * 32'h85EBCA6B) ^ (32'(bit_index + 1) * 32'hC2B2AE35);
+     for (int round = 0; round < 3; round++) begin
+       x = x ^ (x << 13);
+       x = x ^ (x >> 17);
+       x = x ^ (x << 5);
+     end
+     return x[29:0];
+   endfunction
+
+The hash is split into three fields, as follows.
+
+===========  =========  ====================================================
+Field        Bits       Use
+===========  =========  ====================================================
+bucket       h[5:0]     displacement table row
+slot hash    h[13:6]    key table row before correction
+fingerprint  h[29:14]   compared with the key word, selects d0 or d1
+===========  =========  ====================================================
+
+Each output bit is the XOR of about half the 8L key bits, up to 128 for group
+3, which is about six XOR2 levels in the one stage ending at edge 3.
+
+3.4 Lookup and candidate
+------------------------
+
+Lookup (g, o) is made only when the bytes seen at its end byte are at least L
+and that byte is present (tkeep). The bucket reads the displacement word. When
+its bit sel[4] is 0 the lookup yields nothing. Otherwise the slot is the slot
+hash XOR d1 when fingerprint bit sel[3:0] is 1, and XOR d0 when it is 0. The key
+word at that slot gives a candidate when its valid bit is 1, its fingerprint
+equals the hash fingerprint and its length is at most the bytes seen. So a
+lookup yields at most one candidate, and no candidate spans two packets.
+
+When lookups (g, 0) and (g, 1) of one beat give the same pattern index, one
+entry with mask 2'b11 goes into queue (g, 0) and queue (g, 1) gets nothing.
+Otherwise entries from (g, 0) carry mask 2'b01 and those from (g, 1) mask
+2'b10. A run of one byte value then costs one bank read a beat, not two (R7).
+
+A queue entry holds the fields below, 40 bits in all.
+
+================  =====  ==================================================
+Field             Bits   Meaning
+================  =====  ==================================================
+index             10     pattern index, bank = index[9:8], row = index[7:0]
+mask              2      offsets to compare (bit 0 offset 0, bit 1 offset 1)
+length_minus_1    5      pattern length - 1
+tag               8      beat tag
+pbeat             15     packet beat number
+================  =====  ==================================================
+
+3.5 Verify
+----------
+
+Lane k serves bank k. It registers the granted entry at the edge of the bank
+read (edge 9), and the pattern row with the window slice one edge later. The
+slice comes from its channel's history copy, one copy for lanes 0 and 1 and one
+for lanes 2 and 3. A copy is the live history one cycle later, so it lags the newest accepted
+beat by at most two beats. Copy byte 0 is the newest byte (byte 1 of the
+copy's newest beat). With d = copy tag - candidate tag (mod 256), byte k from
+the end of the pattern at offset o is copy byte 2d + 1 - o + k.
+
+Two comparators test the offset 0 and offset 1 alignments, as the mask enables
+them, over pattern bytes 0 to length - 1. A hit carries the index, tag, pbeat
+and the hit mask, which is a subset of the entry's mask. A compare that fails
+writes nothing but frees the hit FIFO entry reserved at its grant.
+
+4 Memories and encodings
+========================
+
+4.1 Macros
+----------
+
+All macros are the kit's single-port fakeram7 views, listed below. All pins are
+on the west edge on M4, and M1 to M4 are blocked over the macro. The views are
+typical-only, so macro timing figures are estimates and carry a 10% derate.
+
+====================  =====  ==================================  ===============
+Macro                 Count  Use                                 Size (um)
+====================  =====  ==================================  ===============
+fakeram7_64x21        8      displacement table of each lookup   5.51 x 11.20
+fakeram7_256x32       8      key table of each lookup            8.36 x 42.00
+fakeram7_256x256      4      pattern bank                        33.25 x 84.00
+====================  =====  ==================================  ===============
+
+A macro's read data is valid only in the cycle after a read with ``ce_in``
+high, and the kit's model drives X otherwise. No logic samples a macro output
+in any later cycle.
+
+4.2 Words
+---------
+
+The three table words are encoded as follows.
+
+=============  ========================================================================
+Word           Encoding
+=============  ========================================================================
+displacement   d0 = [7:0], d1 = [15:8], sel = [20:16] (sel[4] = bucket used)
+key            valid = [31], length_minus_1 = [30:26], index = [25:16],
+               fingerprint = [15:0]
+pattern row    the pattern right-aligned, byte k from its end in [8k+7:8k], bytes above
+               the length written as 0 and never compared
+=============  ========================================================================
+
+Both offsets of a group look up the same signature set, so each group has two
+copies of its displacement and key tables. One command writes both copies in
+the same clk cycle, so no reset can leave them different. Readback is from the
+offset 0 copy.
+
+4.3 Access
+----------
+
+Tables are written and read from APB only while CTRL.ENABLE is 0 and the
+engine is idle, so table access cannot meet traffic. A command at any other
+time completes with PSLVERR and changes nothing. CLEAR writes 0 to 256
+consecutive addresses of all 16 displacement and key macros in 256 cycles,
+which covers each displacement row four times. Pattern banks are not
+cleared. The commands are specified in the Eunice-PME Interface, section 7.
+
+5 Table builder
+===============
+
+The table builder (``model/pme_tables.py``) turns a signature set into the
+table image and the APB write sequence that loads it. The set is loadable under
+the rule given to the user in the Eunice-PME Interface, section 7.4. The
+builder works as follows:
+
+- Each pattern comes with its index, so the caller chooses its bank.
+- Each pattern may take the key of any group whose key length is at most its
+  length. Keys within a group are told apart by their 30-bit hash, so two keys
+  with one hash count as one key.
+- Patterns are placed in groups by a maximum matching from pattern to key to
+  group, with at most 256 patterns a group. Augmenting paths move placed
+  patterns between groups, so a placement is found whenever one exists. Longer
+  keys are offered first.
+- When no placement exists, the set is rejected, and each pattern that could
+  not be placed is named with the key and pattern that block it.
+- Within a group, buckets are placed in order of size, largest first. For each
+  bucket the builder searches sel[3:0], d0 and d1 so that its keys land in
+  distinct free slots. An empty bucket keeps sel[4] = 0. A group for which no
+  displacement is found in 64 orderings is rejected.
+- The writes follow the load sequence of the Eunice-PME Interface, section
+  7.3, with only nonzero displacement rows and valid key rows.
+
+6 Flow control and ordering
+===========================
+
+6.1 Accept rules
+----------------
+
+s_axis_tready is decided one cycle ahead, registered, and ANDed with the core
+reset synchronizer's output. The decision counts the beat that may be accepted
+at the coming edge as accepted and as a tlast beat. A beat is accepted only
+when all of the following hold.
+
+====  ================  =================================================================
+Rule  Name              Condition
+====  ================  =================================================================
+1     enable            CTRL.ENABLE is 1 and the core is out of reset
+2     queue room        each candidate queue has free entries for each beat in
+                        stages 0 to 8, the beat at the coming edge and the admitted beat
+3     age (R1)          the admitted beat's tag is at most 15 beats after the oldest
+                        candidate still waiting for its window slice, counting beats
+                        not yet in the queues (section 9.3)
+4     end of packet     the end-of-packet FIFO has room for each tlast beat in stages 0
+      (R3)              to 8, the beat at the coming edge and the admitted beat
+5     merge backlog     at most 12 items wait in the merge (hit FIFO entries,
+      (R6)              end-of-packet entries, records in the output stage)
+6     tag span (R3)     the admitted beat's tag is at most 127 beats after the oldest
+                        unreleased hit or end-of-packet entry and after W
+====  ================  =================================================================
+
+The back end's status is registered, so a decision made in the cycle after
+edge E, for a beat at edge E + 2, sees the state after edge E - 1. The ingress
+therefore counts every beat accepted from edge E - 8 on as not yet in that
+state. Under rule 5 the merge holds at most 12 records' worth, which it clears
+with m_axis_tready high before a newly admitted beat's hits reach the hit FIFOs
+at edge 11. So the ingress gives way, not the hit latency or the ordering, when
+the banks or the hit stream are the bottleneck. The rules only stop the
+ingress, and nothing in the back end waits on the ingress.
+
+6.2 Queues and bank grant
+-------------------------
+
+Each lookup has a candidate queue of 16 entries, placed beside the arbiters
+and written in tag order. Each bank has an arbiter that grants, in one cycle,
+the oldest of the queue heads that target its bank and whose lookup's hit FIFO
+has a free entry, counting grants in flight. Equal tags go to the lower lookup
+number. The grant drives the bank's row address through the steering
+multiplexer in the same cycle (edge 9). Each queue leaves in order and all
+lanes have the same latency, so each hit FIFO receives its hits in tag order.
+
+6.3 Watermark and release
+-------------------------
+
+The watermark W is a conservative bound, such that every candidate still
+pending (in stages 1 to 8, a queue, or a lane before its compare result) has a
+tag no older than W. It is the older of the front end's watermark and the
+back end's oldest pending candidate. It only moves forward, and it may be a
+few cycles stale, which delays a release but never misorders one. When nothing
+is pending it equals the next tag to be assigned.
+
+The release pointer R is the oldest tag that has a hit at a hit FIFO head or an
+entry at the end-of-packet FIFO head. The merge releases beat R only when R is
+older than W. The beat's hits leave in slot order (offset 0 groups 0 to 3, then
+offset 1 groups 0 to 3, with a mask 2'b11 entry in FIFO (g, 0) supplying both
+offsets). They are packed two to a record by the rule of the Eunice-PME
+Interface, section 4.3, followed by the end-of-packet record when the beat
+ended a packet. R then moves to the oldest tag that still holds anything, and
+not past W. Hits at one end byte therefore leave in ascending key length, and
+every packet is closed on the hit stream exactly once, after its hits.
+
+6.4 Deadlock freedom
+--------------------
+
+The back end cannot deadlock, for the following reason. Take the oldest
+pending candidate c, with tag t. If c is in a lane, it leaves in fixed time. If
+c is at its queue head, the entries of its lookup's hit FIFO and the grants in
+flight to that FIFO came from the same queue ahead of c, so their tags are
+older than t, which W reaches within a few cycles. The merge can release all
+of them, so
+while m_axis_tready is high that FIFO drains and c becomes eligible. It is then
+the oldest eligible request at its bank, or ties with a candidate of the same
+beat, so a candidate with tag t is granted. W therefore advances, and with
+m_axis_tready high at least one candidate is verified in every cycle in which
+one is pending. The accept rules only hold back new beats, so they cannot
+close a cycle of waits.
+
+6.5 Packet boundaries
+---------------------
+
+tlast resets pbeat after its beat. A lookup needs L bytes of the packet and a
+candidate needs its length in bytes seen, so no match spans two packets.
+History bytes are not cleared at a boundary, because candidates in flight still
+read them.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+The two clocks are listed below.
+
+=====  ==========  ===========  ===========  ===============================
+Clock  Port        Functional   Scan shift   Domain
+=====  ==========  ===========  ===========  ===============================
+clk    ``clk``     1.0 GHz      100 MHz      all units but the APB slave
+pclk   ``pclk``    100 MHz      100 MHz      APB slave, asynchronous to clk
+=====  ==========  ===========  ===========  ===============================
+
+7.2 Resets
+----------
+
+Each domain has an active-low reset, ``rst_n`` for clk and ``presetn`` for
+pclk. Each is asserted asynchronously and released through a two-stage reset
+synchronizer (``pme_reset_sync``, two DFFASRHQNx1_ASAP7_75t_R cells), so the
+core leaves reset two clk edges after rst_n rises. A third synchronizer,
+cleared by rst_n and released on pclk, tells the APB slave that the core is in
+reset. It stays asserted until two pclk edges after rst_n rises, so a 3 ns
+pulse between pclk edges is still seen (R5).
+
+Registers use a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The reset is ORed into the enable of every clock gate whose
+register group has a reset, so a gated register is reset even while its enable
+is low (R4). Datapath registers qualified by a valid bit have no reset.
+s_axis_tready, m_axis_tvalid and apb_pready are ANDed with their domain's
+synchronizer output, which falls as soon as the reset is asserted (R4). The
+path from rst_n to those ports is timed like any asynchronous input, within
+1 ns less the port's output delay, so no transfer completes at a clk edge one
+period or more after rst_n falls. Without delays, as in RTL simulation, none
+completes at any edge after the fall.
+
+What each reset alone does is listed below. Everything not listed keeps its
+state.
+
+================================  ============================================  ==========================
+State                             rst_n alone                                   presetn alone
+================================  ============================================  ==========================
+s_axis_tready, m_axis_tvalid      0 at once, an offered record is lost          unchanged
+apb_pready                        unchanged, core accesses end with PSLVERR     0 at once
+stage valids, queues, arbiters,   cleared                                       unchanged
+lanes, hit and end-of-packet
+FIFOs, merge
+packet state and tag counter      cleared, the next beat starts a packet        unchanged
+                                  with tag 0
+history bytes                     kept, unused (bytes seen restart)             unchanged
+CTRL.ENABLE                       0                                             unchanged
+counters                          0                                             unchanged
+tables and pattern banks          kept                                          kept
+pass-through data ranks           keep flowing                                  unchanged
+pass-through sideband ranks       0                                             unchanged
+TBL_DATA0 to 7                    unchanged                                     0
+core access in progress           ends with PSLVERR, request cleared, may or    completes in the core,
+                                  may not have taken effect                     response discarded
+================================  ============================================  ==========================
+
+A command cut by a core reset may or may not have taken effect. A displacement
+or key write changes both copies or neither, and a pattern write changes the
+whole row or nothing, but a CLEAR may stop with only some rows cleared.
+
+7.3 Clock-domain crossing
+-------------------------
+
+APB accesses to core registers cross to clk by a four-phase request and
+acknowledge handshake. Only the request and acknowledge bits are synchronized,
+by two flops each (``pme_sync``). The command word, write data and TBL_DATA0 to
+7 are held while the request is high, and the response is held while the
+acknowledge is high. These paths are bounded to one core cycle.
+
+The request is raised at the pclk edge that ends the setup phase, and not
+while presetn is asserted. presetn does not clear the request, so a command
+already raised runs to its end, and the APB side starts no new request until
+it sees the acknowledge low. A pattern write takes its 256 data bits straight
+from TBL_DATA, which presetn clears at the first pclk edge after its assertion.
+That edge is at least one pclk period (10 core cycles) after the request rose,
+and the core must finish with TBL_DATA within that time. About 6 cycles are
+planned (two synchronizer flops, the decode, the command pulse and the bank
+write), so a command already raised always writes the staged data.
+
+A core reset clears the request and ends the access with PSLVERR. In its first
+cycle after reset the core answers a request that is still high with an error
+and no table access, so the handshake cannot hang (R5).
+
+7.4 Test
+--------
+
+The two modes are listed below.
+
+======  =============  ===========  ==================================================
+Mode    ``test_mode``  ``scan_en``  Clocks
+======  =============  ===========  ==================================================
+func    0              0            clk 1.0 GHz, pclk 100 MHz
+shift   1              1            clk and pclk 100 MHz
+======  =============  ===========  ==================================================
+
+Every flop except the six reset synchronizer flops is a mux-D scan flop (SDFH),
+swapped in after synthesis, and the chains are stitched in layout. The RTL
+leaves ``scan_in`` unread and ties ``scan_out`` to 0. In test_mode the reset
+synchronizers are bypassed, so rst_n and presetn drive the synchronized resets
+directly, and both are held high during shift. Each register group with an
+enable is clocked through ``pme_clock_gate`` (ICGx1_ASAP7_75t_R), whose SE pin
+is scan_en, so all gates are open during shift.
+
+Each chain keeps to one clock domain and holds at most 550 flops, against the
+limit of 600. 24 chains are planned, chains 0 to 22 on clk and chain 23 on
+pclk. The count is fixed at the first synthesis from its flop count, as
+derived in section 9.8.
+
+8 Floorplan and clocking
+========================
+
+8.1 Die
+-------
+
+The die is a rectangle of 1.6:1, long axis west to east. Its area A is the
+synthesized cell area plus the macro area at 52% utilization. The macros take
+8 x 61.7 + 8 x 351.1 + 4 x 2,793.0 = 14,475 um². So
+A = (A_cells + 14,475 um²) / 0.52, the width is sqrt(1.6 A) and the height is
+the width / 1.6. The planned 7,300 um² of cells give about 42,000 um², or
+260 x 162.5 um. The die is fixed from the first synthesis's cell area and is
+recorded with that run in ``runs/``.
+
+8.2 Placement
+-------------
+
+The die is laid out as shown below, north at the top.
+
+::
+
+   north:         APB pins, pclk, presetn       hit stream pins
+   +--------+--------+--------+---------------+--------+--------+--------+
+   | bank 0 | lanes  | bank 1 |   queues,     | bank 2 | lanes  | bank 3 |
+   |   MY   |  0, 1  |   R0   |   arbiters,   |   MY   |  2, 3  |   R0   |  bank row, 84 um
+   | pins > |        |< pins  |   merge, regs | pins > |        |< pins  |
+   +--------+--------+--------+---------------+--------+--------+--------+
+   |rank| key, disp.  | hashers  | ingress,    | hashers  | key, disp.  |rank|
+   | 1  | offset 0    | offset 0 | window      | offset 1 | offset 1    | 2  |  south band
+   +---------------------------------------------------------------------+
+   south:     test pins          clk, rst_n, packet stream pins
+
+The four pattern banks stand in one row along the north edge. Banks 0 and 2 are
+mirrored (MY), so each pair of banks faces a channel that holds its two verify
+lanes, and the 1,024 bank output bits cross only their channel. The channels are
+at least 30 um wide, so that each row has taps. The candidate queues, arbiters,
+merge and registers sit in the middle gap under the hit stream and APB pins, so
+that grant and steering reach the bank address pins within one cycle.
+
+The south band holds the ingress and the history at the middle, above the
+packet stream pins. The offset 0 lookups are to the west and the offset 1
+lookups to the east, each hasher beside its displacement and key macros, with
+the macro pins facing the hashers (MY in the west half, R0 in the east half).
+Candidates travel north to the queues in their own registered stage, and the
+two lane history copies travel north to the two lane channels.
+
+The pass-through bus is kept out of the lane channels, where the bank outputs
+and the window shifters converge. Its pins stand on the west and east edges
+within the south band's height. Rank 1 is a column at the west edge and rank 2
+a column at the east edge, and the bus crosses the south band on M4 and M6,
+over the key macros on M6, with repeaters between the ranks. Macro halos leave
+room for about five hold buffers on each macro input pin.
+
+8.3 Pins
+--------
+
+The pins are placed by edge as follows.
+
+=====  ==================================================================
+Edge   Pins
+=====  ==================================================================
+north  ``m_axis_*``, ``apb_*``, ``pclk``, ``presetn``
+south  ``s_axis_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+west   ``pt_in_data``, ``pt_in_side``, within the south band's height
+east   ``pt_out_data``, ``pt_out_side``, within the south band's height
+=====  ==================================================================
+
+8.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps
+that carry power only. Signals use M1 to M7. Over the SRAMs, whose supply pins
+are on M4, a macro grid on M5 connects them. The block is fed through its M9
+straps, and static IR drop is analysed with feed points where the chip's bumps
+land, each rail on a 50 um pitch, not at each strap. The limit is 3% per
+rail, with the macro powers of section 9.9.
+
+8.5 Clock distribution
+----------------------
+
+clk enters at the south middle and pclk at the north. The SRAM clock pins are
+taken off the tree builder's macro tree and hung on the register tree, so the
+banks and the lanes that register their outputs are clocked together.
+
+9 Derived sizes and margins
+===========================
+
+9.1 Latency
+-----------
+
+Latency is counted from the edge that accepts a beat to the edge at which
+m_axis takes the record, the same count that gives the pass-through its two
+cycles. The pipeline of section 3.2 loads a beat's first record into the
+m_axis register at edge 13, so it is taken at edge 14, and each further record
+of the beat one cycle later. The limit is 16 for every hit without bank
+contention. The cases are listed below for m_axis_tready high and no record of
+an earlier beat waiting.
+
+======  =====================================  ===============  =====  ======
+Record  Needed by                              Register loaded  Taken  Margin
+======  =====================================  ===============  =====  ======
+first   every beat with a hit                  13               14     2
+second  four hits at one byte (R6, case B)     14               15     1
+third   hits at both bytes                     15               16     0
+fourth  seven or eight hits                    16               17     -1
+======  =====================================  ===============  =====  ======
+
+A beat needs four records only when patterns made of one repeated byte value
+match at both of its bytes in three or more groups, or in two when its first
+hit has a long step. Its last record is then taken at edge 17, one cycle over
+the limit, although the first hit of each byte is still taken by edge 16. This
+case is not yet settled.
+
+The limit holds for a beat whose hits meet no waiting records of earlier beats.
+When the hits need more than one record a beat for several beats, the hit
+stream sets the rate, records wait, and latency grows. Rule 5 of section 6.1
+then holds back new beats, but it cannot see the hits of beats already in
+flight.
+
+9.2 Throughput floor
+--------------------
+
+A beat makes eight lookups, and each yields at most one candidate. A bank reads
+one row a cycle. When all eight candidates of every beat are distinct and
+target one bank, a beat takes 8 cycles, so the engine moves 2 / 8 bytes a
+cycle, which is 250 bytes per kcycle. That is exactly the required floor of one
+eighth, with no margin, so it is measured in steady state. The offset merge
+cannot lower this figure, because it only joins equal indices.
+
+The ingress rules add no bubble at the floor. Rule 2 lets about 5 beats wait
+in a queue and rule 3 about 7, which is at least 40 cycles of bank work at the
+floor, far more than the 9 cycles from acceptance to the first grant.
+
+9.3 Age limit
+-------------
+
+Number the stream bytes so that beat b holds bytes 2b and 2b + 1. A candidate
+of beat b needs bytes 2b - 31 to 2b + 1 in the lane copy when it takes its
+slice, which are the 32 bytes ending at byte 2b for offset 0 and byte 2b + 1
+for offset 1. With d the distance from the copy's newest beat to b, byte k from
+the end of the pattern at offset o is copy byte 2d + 1 - o + k, and the copy
+holds bytes 0 to 63. The first byte of a 32-byte pattern (k = 31) is
+placed as follows.
+
+==  ============================  ============================  =============
+d   Offset 0, copy byte 2d + 32   Offset 1, copy byte 2d + 31   Inside
+==  ============================  ============================  =============
+14  60                            59                            both
+15  62                            61                            both
+16  64                            63                            offset 1 only
+17  66                            65                            neither
+==  ============================  ============================  =============
+
+So d must be at most 15. The copy lags the newest accepted beat, so d is at
+most the distance from b to the newest accepted beat, and rule 3 of section 6.1
+keeps that distance at 15 or less while b has not taken its slice. A candidate
+is written into its queue at edge 8, when up to 8 beats have been accepted
+after its own, so it may wait for at most 7 further beats. An eighth could put
+byte 2b - 31 outside the copy (R1). The lane asserts d <= 15 for every
+candidate.
+
+9.4 Queue depth
+---------------
+
+Rule 2 needs up to 11 free entries, for the 9 beats in stages 0 to 8 that the
+registered status may not show, the beat at the coming edge and the admitted
+beat, since each beat writes at most one entry into each queue. A depth of 16
+leaves 5 entries waiting for the bank, which is 40 cycles of work at the floor.
+The age limit allows at most 16 beats from the oldest unread candidate to the
+newest, so a queue of 16 cannot overflow even if rule 2 were wrong.
+
+9.5 Hit and end-of-packet FIFOs
+-------------------------------
+
+Each lookup's hit FIFO has 8 entries of 35 bits (tag, pbeat, index, hit mask).
+An entry is reserved at the grant (edge 9), written at edge 11 and freed when
+its beat is released at edge 12. At one hit a beat from every lookup, with no
+contention, 3 or 4 entries are in use, and 8 leave room for a credit count that
+is a cycle stale. Under contention a full FIFO holds back only its own
+lookup's grants.
+
+The end-of-packet FIFO has 8 entries of 24 bits (tag, packet length). An
+entry is sent with the candidate bus at edge 7, written at edge 8 and freed at
+release, and the ingress sees it free about two cycles later. Each tlast beat
+therefore holds an entry for about 14 cycles from its acceptance, and rule 4
+keeps 2 more for the beats that may still come. The ingress can take about
+6 tlast beats in 14 cycles, so packets of three beats (5 bytes) or more run at
+the full rate, two-beat packets at about 85% of it and one-beat packets at
+about 40%.
+
+9.6 Tag width
+-------------
+
+At the full rate the tags alive at one time span at most the 15 beats of the
+age limit plus about 4 beats from the oldest pending beat's slice to its
+release, about 20 beats. The mod-256 compare is valid for spans up to 127, and
+rule 6 keeps the span within that, so no held hit or record can be overtaken by
+a wrap (R3). Six bits would carry the full rate. Eight let the ingress keep
+taking beats for up to 127 beats while m_axis holds a record.
+
+9.7 Timing budget
+-----------------
+
+The critical paths at SS, 0.63 V, 100 C have 970 ps after the setup
+uncertainty, less a 5% derate on cells and nets and 10% on the typical-only
+macros. The planned paths are listed below.
+
+==========================  ==================================================================
+Path                        Budget
+==========================  ==================================================================
+pattern bank to compare     the macro's 218 ps clock-to-output (240 ps derated), registered in
+                            the lane, compare in the next cycle
+grant and steering          an age comparison for each bank, queues beside the arbiters, 8:1
+                            steering of the 8-bit row address to the macro's 50 ps setup
+XOR trees                   up to 128 inputs a bit, about six XOR2 levels or 0.3 ns
+window fan-out              a registered key copy for each group, shared by both offsets, cuts
+                            a history bit's load from about 120 XOR inputs to about 30, and one
+                            copy for each lane channel feeds its shifters
+displacement to key macro   240 ps clock-to-output, a 16:1 fingerprint bit select, an 8-bit XOR
+                            and the key macro's setup, about 0.6 ns
+port to register            the 450 ps and 550 ps inputs meet a register beside their pins
+pass-through ranks          about 250 um apart, buffered, about 0.35 ns
+==========================  ==================================================================
+
+9.8 Cells, flops and scan chains
+--------------------------------
+
+The estimate below is checked at the first synthesis and again after routing
+(R10). The third column counts the flops at the entry widths now in the RTL and
+in sections 3.4 and 9.5, which the first estimate predates.
+
+====================================  ===========  ===============  ===========
+Unit                                  Flops,       Flops, RTL       Cells,
+                                      estimate     widths           estimate
+====================================  ===========  ===============  ===========
+Pass-through                          1,040        1,040            1,500
+Ingress, history, fan-out copies      1,900        1,900            3,500
+Hashers                               500          500              11,000
+Lookups, queues, arbiters             3,700        5,750            9,500
+Verify lanes (two comparators each)   2,200        2,200            16,000
+Merge (hit and end-of-packet FIFOs)   1,300        2,550            3,500
+Registers, crossings, counters        800          800              3,000
+Hold, port and clock buffers,                                       7,000
+repeaters
+Total                                 11,440       14,740           55,000
+====================================  ===========  ===============  ===========
+
+The queues hold 8 x 16 x 40 = 5,120 flops, where the estimate counted 24-bit
+entries, and the hit FIFOs hold 8 x 8 x 35 = 2,240. The buffer row allows 1,632
+SRAM input hold buffers, about 3,100 scan shift hold buffers and 1,230 port
+buffers.
+
+The chain count is ceil(clk flops / 550) + ceil(pclk flops / 550). The pclk
+domain holds about 330 flops (TBL_DATA and the APB side), so one chain. The
+estimated 11,440 flops give 21 clk chains and fit the planned 24. At 14,740 flops
+the clk domain needs 27 chains at 550, and 25 even at the limit of 600, more
+than the 23 clk chains planned. The first synthesis fixes the count
+and the width of ``scan_in`` and ``scan_out``.
+
+9.9 Power
+---------
+
+The macros take 27.2 mW (4.0 mW for each bank, 1.0 mW for each key table and
+0.4 mW for each displacement table). With about 30 mW of logic the block draws
+about 57 mW on 0.042 mm², about 1.4 W/mm², within a static drop of 3% per rail
+with bump feed points on a 50 um pitch. The logic figure is replaced by the
+power analysis of the workload run's activity.
+
+9.10 Measured figures
+---------------------
+
+The figures below come from the runs named, and are filled in from their run
+records in ``runs/``.
+
+=============================  ==========  ==============  ==================
+Figure                         Limit       Planned         Run
+=============================  ==========  ==============  ==================
+bytes per kcycle               >= 1,980    2,000           bench run workload
+floor bytes per kcycle         >= 250      250             bench run floor
+hit latency (cycles)           <= 16       14, 15          bench run latency
+pass-through latency (cycles)  2           2               bench run latency
+R6 case A and R7 rate          >= 1,980    2,000           bench run rate
+cells                          100,000     55,000          first synthesis
+flops, buffers                             section 9.8     first synthesis
+die                            1.6:1, 52%  260 x 162.5 um  first synthesis
+=============================  ==========  ==============  ==================
+
+None of these runs has been made yet.
