@@ -40,3 +40,5 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # ---- power ------------------------------------------------------------------
 [power]
 workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"

@@ -1,0 +1,1636 @@
+`timescale 1ns/1ps
+// ============================================================================
+// pme_tb.sv : self-checking top-level testbench of pme_top
+// ============================================================================
+
+module pme_tb;
+  import pme_tb_pkg::*;
+
+  // ==========================================================================
+  // Limits and targets
+  // ==========================================================================
+
+  localparam int  MAX_APB_LINES      = 1 << 16;
+  localparam int  MAX_BEATS          = 1 << 18;
+  localparam int  MAX_RECORDS        = 1 << 17;
+  localparam int  MAX_PATTERN_LINES  = 1 << 16;
+  localparam int  PRINTED_FAILURES   = 40;
+  localparam int  STOP_FAILURES      = 400;
+  localparam int  STUCK_CYCLES       = 5000;
+  localparam int  APB_WAIT_LIMIT     = 2000;
+  localparam int  DRAIN_CYCLES       = 200;
+  localparam int  HIT_LATENCY_LIMIT  = 16;
+  localparam int  RATE_TARGET        = 1980;
+  localparam int  FLOOR_TARGET       = 250;
+  localparam int  STALL_CYCLES       = 1000;
+  localparam int  WORKLOAD_WARM_UP   = 512;
+  localparam int  RATE_WARM_UP       = 64;
+  localparam int  CORE_CUT_BEAT      = 200;
+  localparam int  APB_CUT_BEAT       = 300;
+  localparam real RUN_TIME_LIMIT_NS  = 30.0e6;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic         clk           = 1'b0;
+  logic         rst_n         = 1'b1;
+  logic         pclk          = 1'b0;
+  logic         presetn       = 1'b1;
+  logic         test_mode     = 1'b0;
+  logic         scan_en       = 1'b0;
+  logic [23:0]  scan_in       = '0;
+  wire  [23:0]  scan_out;
+  logic [15:0]  s_axis_tdata  = '0;
+  logic [1:0]   s_axis_tkeep  = '0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  wire  [31:0]  m_axis_tdata;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [511:0] pt_in_data    = '0;
+  logic [7:0]   pt_in_side    = '0;
+  wire  [511:0] pt_out_data;
+  wire  [7:0]   pt_out_side;
+  logic [11:0]  apb_paddr     = '0;
+  logic         apb_psel      = 1'b0;
+  logic         apb_penable   = 1'b0;
+  logic         apb_pwrite    = 1'b0;
+  logic [31:0]  apb_pwdata    = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  pme_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .pt_in_data    (pt_in_data),
+    .pt_in_side    (pt_in_side),
+    .pt_out_data   (pt_out_data),
+    .pt_out_side   (pt_out_side),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr)
+  );
+
+  real clock_period_ns = 1.0;
+
+  // clk at +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clock_period_ns))
+      clock_period_ns = 1.0;
+    forever begin
+      #(clock_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk at 10 ns, offset by 3.7 ns so that its edges fall between those of
+  // clk and no event of one domain is ordered against the other
+  initial begin
+    #3.7;
+    forever begin
+      pclk = ~pclk;
+      #5.0;
+    end
+  end
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string           test_name      = "";
+  string           case_folder    = "";
+  longint unsigned cycle          = 0;
+  int              failures       = 0;
+  bit              stop_request   = 1'b0;
+  bit              finished       = 1'b0;
+  bit              checks_armed   = 1'b0;
+
+  function automatic void fail(input string text);
+    failures++;
+    if (failures <= PRINTED_FAILURES)
+      $display("BENCH FAIL %s [%0.3f ns, clk cycle %0d]", text, $realtime, cycle);
+    if (failures == PRINTED_FAILURES)
+      $display("bench: further failures are counted but not printed");
+    if (failures >= STOP_FAILURES)
+      stop_request = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [43:0] apb_memory    [MAX_APB_LINES];
+  logic [19:0] stream_memory [MAX_BEATS];
+  logic [67:0] expect_memory [MAX_RECORDS];
+  logic [31:0] counts_memory [8];
+  logic [3:0]  ready_memory  [MAX_PATTERN_LINES];
+  logic [3:0]  valid_memory  [MAX_PATTERN_LINES];
+  int          byte_beat     [MAX_BEATS * 2];
+  longint      accept_cycle  [MAX_BEATS];
+  longint      offer_cycle   [MAX_BEATS];
+  longint      taken_cycle   [MAX_RECORDS];
+
+  int apb_lines      = 0;
+  int stream_beats   = 0;
+  int stream_bytes   = 0;
+  int expect_records = 0;
+  int ready_length   = 0;
+  int valid_length   = 0;
+
+  function automatic string case_file(input string base, input int segment);
+    if (segment <= 1)
+      return {case_folder, base, ".hex"};
+    return $sformatf("%s%s%0d.hex", case_folder, base, segment);
+  endfunction
+
+  task automatic load_apb(input string file);
+    for (int line = 0; line < MAX_APB_LINES; line++)
+      apb_memory[line] = '1;
+    $readmemh(file, apb_memory);
+    apb_lines = 0;
+    while (apb_lines < MAX_APB_LINES && apb_memory[apb_lines] !== 44'hfff_ffff_ffff)
+      apb_lines++;
+    if (apb_lines == MAX_APB_LINES)
+      fail($sformatf("%s: no terminator line", file));
+  endtask
+
+  task automatic load_stream(input string file);
+    int byte_count;
+    for (int beat = 0; beat < MAX_BEATS; beat++)
+      stream_memory[beat] = '1;
+    $readmemh(file, stream_memory);
+    stream_beats = 0;
+    while (stream_beats < MAX_BEATS && !stream_memory[stream_beats][19])
+      stream_beats++;
+    if (stream_beats == MAX_BEATS)
+      fail($sformatf("%s: no terminator line", file));
+    if (stream_beats == 0)
+      fail($sformatf("%s: missing or without beats", file));
+
+    // byte index to beat
+    byte_count = 0;
+    for (int beat = 0; beat < stream_beats; beat++) begin
+      logic [19:0] word;
+      word = stream_memory[beat];
+      if (word[17:16] != 2'b11 && !(word[18] && word[17:16] == 2'b01))
+        fail($sformatf("%s line %0d: keep %b is outside the interface (model)", file, beat + 1, word[17:16]));
+      byte_beat[byte_count] = beat;
+      byte_count++;
+      if (word[17]) begin
+        byte_beat[byte_count] = beat;
+        byte_count++;
+      end
+    end
+    stream_bytes = byte_count;
+  endtask
+
+  task automatic load_expect(input string file);
+    for (int record = 0; record < MAX_RECORDS; record++)
+      expect_memory[record] = '1;
+    $readmemh(file, expect_memory);
+    expect_records = 0;
+    while (expect_records < MAX_RECORDS && expect_memory[expect_records][67:65] == 3'b000)
+      expect_records++;
+    if (expect_records == MAX_RECORDS)
+      fail($sformatf("%s: no terminator line", file));
+    if (expect_records == 0)
+      fail($sformatf("%s: missing or without records", file));
+  endtask
+
+  task automatic load_counts(input string file);
+    int lines;
+    for (int line = 0; line < 8; line++)
+      counts_memory[line] = '1;
+    $readmemh(file, counts_memory);
+    lines = 0;
+    while (lines < 8 && counts_memory[lines] !== 32'hffff_ffff)
+      lines++;
+    if (lines != 4)
+      fail($sformatf("%s: %0d values, expected 4 (bytes, packets, hits, candidates)", file, lines));
+  endtask
+
+  task automatic load_pattern(input string file, input bit ready);
+    int length;
+    for (int line = 0; line < MAX_PATTERN_LINES; line++)
+      if (ready)
+        ready_memory[line] = '1;
+      else
+        valid_memory[line] = '1;
+    if (ready)
+      $readmemh(file, ready_memory);
+    else
+      $readmemh(file, valid_memory);
+    length = 0;
+    while (length < MAX_PATTERN_LINES && (ready ? ready_memory[length] : valid_memory[length]) != 4'hf)
+      length++;
+    if (length == 0 || length == MAX_PATTERN_LINES)
+      fail($sformatf("%s: missing, empty or without terminator", file));
+    if (ready)
+      ready_length = length;
+    else
+      valid_length = length;
+  endtask
+
+  task automatic load_segment(input int segment);
+    load_apb(case_file("apb", segment));
+    load_stream(case_file("stream", segment));
+    load_expect(case_file("expect", segment));
+    load_counts(case_file("counts", segment));
+  endtask
+
+  // nth table write (displacement, key or pattern) of the loaded APB script
+  function automatic int command_line(input int nth);
+    int seen;
+    seen = 0;
+    for (int line = 0; line < apb_lines; line++) begin
+      logic [43:0] word;
+      word = apb_memory[line];
+      if ({word[43:34], 2'b00} == ADDRESS_TABLE_COMMAND && word[31] && word[29:28] != 2'(TABLE_CLEAR)) begin
+        seen++;
+        if (seen == nth)
+          return line;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Register and table shadows
+  // ==========================================================================
+
+  logic [31:0]  data_shadow [8];
+  logic [31:0]  data_mask   [8];
+  logic [20:0]  displacement_shadow [256];
+  bit           displacement_known  [256];
+  logic [31:0]  key_shadow          [1024];
+  bit           key_known           [1024];
+  logic [255:0] pattern_shadow      [1024];
+  bit           pattern_known       [1024];
+
+  bit enable_shadow             = 1'b0;
+  bit enable_may_be_set         = 1'b0;
+  bit ctrl_enable_write_pending = 1'b0;
+  bit output_may_be_valid       = 1'b0;
+
+  longint unsigned bytes_since_clear      = 0;
+  longint unsigned packets_since_clear    = 0;
+  longint unsigned hits_since_clear       = 0;
+  longint unsigned candidates_since_clear = 0;
+
+  function automatic void clear_counter_shadows();
+    bytes_since_clear      = 0;
+    packets_since_clear    = 0;
+    hits_since_clear       = 0;
+    candidates_since_clear = 0;
+  endfunction
+
+  function automatic void apply_table_command(input logic [31:0] command);
+    int kind;
+    int address;
+    kind    = int'(command[29:28]);
+    address = int'(command[9:0]);
+
+    // clear
+    if (kind == TABLE_CLEAR) begin
+      for (int row = 0; row < 256; row++) begin
+        displacement_shadow[row] = '0;
+        displacement_known[row]  = 1'b1;
+      end
+      for (int row = 0; row < 1024; row++) begin
+        key_shadow[row] = '0;
+        key_known[row]  = 1'b1;
+      end
+      return;
+    end
+
+    // write
+    if (command[31]) begin
+      case (kind)
+        TABLE_DISPLACEMENT: begin
+          displacement_shadow[address % 256] = data_shadow[0][20:0];
+          displacement_known[address % 256]  = data_mask[0][20:0] == '1;
+        end
+        TABLE_KEY: begin
+          key_shadow[address] = data_shadow[0];
+          key_known[address]  = data_mask[0] == '1;
+        end
+        default: begin
+          bit known;
+          known = 1'b1;
+          for (int word = 0; word < 8; word++) begin
+            pattern_shadow[address][32*word +: 32] = data_shadow[word];
+            known &= data_mask[word] == '1;
+          end
+          pattern_known[address] = known;
+        end
+      endcase
+      return;
+    end
+
+    // read into the staging words
+    case (kind)
+      TABLE_DISPLACEMENT: begin
+        data_shadow[0] = {11'b0, displacement_shadow[address % 256]};
+        data_mask[0]   = displacement_known[address % 256] ? 32'hffff_ffff : 32'h0;
+      end
+      TABLE_KEY: begin
+        data_shadow[0] = key_shadow[address];
+        data_mask[0]   = key_known[address] ? 32'hffff_ffff : 32'h0;
+      end
+      default: begin
+        for (int word = 0; word < 8; word++) begin
+          data_shadow[word] = pattern_shadow[address][32*word +: 32];
+          data_mask[word]   = pattern_known[address] ? 32'hffff_ffff : 32'h0;
+        end
+      end
+    endcase
+  endfunction
+
+  // a command cut by a core reset may or may not have taken effect
+  function automatic void forget_table_command(input logic [31:0] command);
+    int address;
+    address = int'(command[9:0]);
+    case (int'(command[29:28]))
+      TABLE_DISPLACEMENT: displacement_known[address % 256] = 1'b0;
+      TABLE_KEY:          key_known[address] = 1'b0;
+      TABLE_PATTERN:      pattern_known[address] = 1'b0;
+      default: begin
+        for (int row = 0; row < 256; row++)
+          displacement_known[row] = 1'b0;
+        for (int row = 0; row < 1024; row++)
+          key_known[row] = 1'b0;
+      end
+    endcase
+    if (!command[31])
+      for (int word = 0; word < 8; word++)
+        data_mask[word] = '0;
+  endfunction
+
+  function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word >= ADDRESS_TABLE_DATA && word < ADDRESS_TABLE_DATA + 12'h20) begin
+      data_shadow[(word - ADDRESS_TABLE_DATA) >> 2] = data;
+      data_mask[(word - ADDRESS_TABLE_DATA) >> 2]   = '1;
+    end else if (word == ADDRESS_CTRL) begin
+      enable_shadow = data[0];
+      if (!data[0])
+        enable_may_be_set = 1'b0;
+      if (data[1])
+        clear_counter_shadows();
+    end else if (word == ADDRESS_TABLE_COMMAND) begin
+      apply_table_command(data);
+    end
+  endfunction
+
+  // core reset: ENABLE and counters clear, the pipeline empties
+  always @(negedge rst_n) begin
+    enable_shadow       = 1'b0;
+    enable_may_be_set   = ctrl_enable_write_pending;
+    output_may_be_valid = 1'b0;
+    clear_counter_shadows();
+  end
+
+  // APB reset: staging words clear, the master leaves the bus
+  always @(negedge presetn) begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    for (int word = 0; word < 8; word++) begin
+      data_shadow[word] = '0;
+      data_mask[word]   = '1;
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  longint unsigned apb_transfers = 0;
+  longint unsigned apb_errors    = 0;
+  event            apb_setup_ended;
+  event            apb_access_started;
+
+  // Requests to the master process, so that the transfer itself is compiled
+  // once and not at every call.
+  bit          apb_request      = 1'b0;
+  bit          request_write    = 1'b0;
+  logic [11:0] request_address  = '0;
+  logic [31:0] request_data     = '0;
+  bit          request_now      = 1'b0;
+  logic [31:0] response_data    = '0;
+  bit          response_error   = 1'b0;
+  bit          response_aborted = 1'b0;
+  int          apb_reset_edges  = 0;
+
+  // start_now drives the setup phase at once (an access in the first cycle
+  // after a reset)
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output bit aborted,
+                              input bit start_now = 1'b0);
+    request_write   = write;
+    request_address = address;
+    request_data    = write_data;
+    request_now     = start_now;
+    apb_request     = 1'b1;
+    wait (!apb_request);
+    read_data = response_data;
+    error     = response_error;
+    aborted   = response_aborted;
+  endtask
+
+  // One transfer a request: setup, then access until pready. Outputs are
+  // sampled at pclk edges and inputs driven 1 ns after them, because an
+  // assignment from a process that waits on an edge is not ordered after the
+  // design's flops in Verilator. Without start_now a transfer follows the
+  // previous one at once, or starts 1 ns after the next pclk edge.
+  initial begin : apb_master
+    forever begin
+      int          waits;
+      bit          enabling;
+      bit          write;
+      logic [11:0] address;
+      logic [31:0] write_data;
+      logic [31:0] read_data;
+      bit          error;
+      bit          aborted;
+      bit          at_once;
+
+      // paddr and pwrite stay until the next access, as APB asks of a
+      // master; pwdata carries junk, which the slave must ignore
+      if (!apb_request) begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwdata  = $urandom;
+        wait (apb_request);
+        if (!request_now) begin
+          @(posedge pclk);
+          #1.0;
+        end
+      end
+      write      = request_write;
+      address    = request_address;
+      write_data = request_data;
+      read_data  = '0;
+      error      = 1'b0;
+      aborted    = 1'b0;
+      waits      = 0;
+      enabling   = write && {address[11:2], 2'b00} == ADDRESS_CTRL && write_data[0];
+      if (enabling) begin
+        ctrl_enable_write_pending = 1'b1;
+        enable_may_be_set         = 1'b1;
+      end
+
+      // local registers, TBL_CMD reads and refused offsets need no wait
+      // state, nor does a core access while the core is in reset; the first
+      // edges after presetn rises hold pready low
+      at_once = apb_reset_edges >= 2
+                && (is_local_access(write, address) || (!rst_n && is_core_register(address)));
+
+      // setup phase
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_paddr   = address;
+      apb_pwrite  = write;
+      apb_pwdata  = write_data;
+      @(posedge pclk);
+
+      // access phase
+      -> apb_setup_ended;
+      if (!presetn) begin
+        aborted = 1'b1;
+      end else begin
+        #1.0;
+        apb_penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (waits == 0)
+            -> apb_access_started;
+          if (!presetn) begin
+            aborted = 1'b1;
+            break;
+          end
+          if ($isunknown(apb_pready))
+            fail($sformatf("X on apb_pready during an access to %03h", address));
+          if (apb_pready === 1'b1) begin
+            error     = apb_pslverr;
+            read_data = apb_prdata;
+            if ($isunknown(apb_pslverr))
+              fail($sformatf("X on apb_pslverr at the end of an access to %03h", address));
+            if (!write && !apb_pslverr && $isunknown(apb_prdata))
+              fail($sformatf("X on apb_prdata at the end of a read of %03h", address));
+            break;
+          end
+          waits++;
+          if (waits >= APB_WAIT_LIMIT) begin
+            fail($sformatf("watchdog: APB %s of %03h got no pready in %0d pclk cycles", access_name(write),
+                           address, APB_WAIT_LIMIT));
+            stop_request = 1'b1;
+            aborted      = 1'b1;
+            break;
+          end
+        end
+      end
+
+      if (at_once && !aborted && waits != 0 && (is_local_access(write, address) || !rst_n))
+        fail($sformatf("APB %s of %03h took %0d wait states, expected none", access_name(write), address,
+                       waits));
+
+      // response at the edge, the next request 1 ns later
+      apb_transfers++;
+      if (error)
+        apb_errors++;
+      if (enabling)
+        ctrl_enable_write_pending = 1'b0;
+      if (write && !aborted && !error)
+        shadow_write(address, write_data);
+      response_data    = read_data;
+      response_error   = error;
+      response_aborted = aborted;
+      apb_request      = 1'b0;
+      #1.0;
+    end
+  end
+
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic bit is_local_access(input bit write, input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word == ADDRESS_ID || (word >= ADDRESS_TABLE_DATA && word < ADDRESS_TABLE_DATA + 12'h20))
+      return 1'b1;
+    if (word == ADDRESS_TABLE_COMMAND)
+      return !write;
+    if (word == ADDRESS_STATUS || (word >= ADDRESS_COUNT_BYTES && word <= ADDRESS_COUNT_CANDIDATES))
+      return write;
+    return word != ADDRESS_CTRL;
+  endfunction
+
+  function automatic void judge_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                        input bit error, input bit aborted, input bit expect_error, input string label);
+    if (aborted)
+      fail($sformatf("%s: %s of %03h did not complete", label, access_name(write), address));
+    else if (error != expect_error)
+      fail($sformatf("%s: %s of %03h (data %08h) ended with PSLVERR %0d, expected %0d", label,
+                     access_name(write), address, data, error, expect_error));
+  endfunction
+
+  function automatic void judge_value(input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected,
+                                      input logic [31:0] mask, input string label);
+    if (((data ^ expected) & mask) != 0)
+      fail($sformatf("%s: read of %03h gave %08h, expected %08h (mask %08h)", label, address, data, expected, mask));
+  endfunction
+
+  task automatic apb_write_check(input logic [11:0] address, input logic [31:0] data, input bit expect_error,
+                                 input string label);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    apb_transfer(1'b1, address, data, unused, error, aborted);
+    judge_transfer(1'b1, address, data, error, aborted, expect_error, label);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error,
+                          input string label);
+    bit error;
+    bit aborted;
+    apb_transfer(1'b0, address, 32'h0, data, error, aborted);
+    judge_transfer(1'b0, address, data, error, aborted, expect_error, label);
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input string label);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    apb_transfer(1'b0, address, 32'h0, data, error, aborted);
+    judge_transfer(1'b0, address, data, error, aborted, 1'b0, label);
+    if (!aborted && !error)
+      judge_value(address, data, expected, mask, label);
+  endtask
+
+  task automatic check_table_data(input int word, input string label);
+    apb_read_check(ADDRESS_TABLE_DATA + 12'(4 * word), data_shadow[word], data_mask[word],
+                   $sformatf("%s TBL_DATA%0d", label, word));
+  endtask
+
+  task automatic table_readback(input int kind, input int address, input string label);
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b0, kind, address), 1'b0, label);
+    if (kind == TABLE_PATTERN)
+      for (int word = 0; word < 8; word++)
+        check_table_data(word, label);
+    else
+      check_table_data(0, label);
+  endtask
+
+  task automatic check_status(input bit idle, input bit enable, input string label);
+    apb_read_check(ADDRESS_STATUS, {30'b0, enable, idle}, '1, $sformatf("%s STATUS", label));
+  endtask
+
+  task automatic check_counters(input string label);
+    apb_read_check(ADDRESS_COUNT_BYTES, bytes_since_clear[31:0], '1, $sformatf("%s CNT_BYTES", label));
+    apb_read_check(ADDRESS_COUNT_PACKETS, packets_since_clear[31:0], '1, $sformatf("%s CNT_PACKETS", label));
+    apb_read_check(ADDRESS_COUNT_HITS, hits_since_clear[31:0], '1, $sformatf("%s CNT_HITS", label));
+    apb_read_check(ADDRESS_COUNT_CANDIDATES, candidates_since_clear[31:0], '1, $sformatf("%s CNT_CANDIDATES", label));
+  endtask
+
+  task automatic run_apb_lines(input int first, input int last, input bit skip_patterns, input string label);
+    for (int line = first; line < last; line++) begin
+      logic [43:0] word;
+      word = apb_memory[line];
+      if (skip_patterns && {word[43:34], 2'b00} == ADDRESS_TABLE_COMMAND && word[29:28] == 2'(TABLE_PATTERN))
+        continue;
+      apb_write_check(word[43:32], word[31:0], 1'b0, $sformatf("%s line %0d", label, line + 1));
+      if (stop_request)
+        break;
+    end
+  endtask
+
+  // ==========================================================================
+  // Stream driver, hit monitor and port checks (clk)
+  // ==========================================================================
+
+  typedef enum int {READY_HIGH, READY_STALL, READY_FILE, READY_MANUAL} ready_mode_t;
+
+  ready_mode_t     ready_mode          = READY_HIGH;
+  bit              ready_manual        = 1'b1;
+  bit              valid_from_file     = 1'b0;
+  bit              drive_enable        = 1'b0;
+  bit              drive_offered       = 1'b0;
+  int              drive_next          = 0;
+  bit              segment_open        = 1'b0;
+  int              segment_number      = 0;
+  int              expect_next         = 0;
+  longint unsigned segment_start_cycle = 0;
+  longint unsigned segment_bytes       = 0;
+  longint unsigned segment_packets     = 0;
+  longint unsigned segment_hits        = 0;
+  int              segment_hit_latency = -1;
+  int              max_hit_latency     = -1;
+  int              max_end_latency     = -1;
+  string           worst_hit           = "none";
+  longint unsigned records_matched     = 0;
+  longint unsigned records_taken       = 0;
+  longint unsigned beats_accepted      = 0;
+  longint unsigned beats_in_apb_reset  = 0;
+  int              valid_in_reset      = 0;
+  bit              watchdog_hold       = 1'b0;
+  int              stuck_cycles        = 0;
+  bit              stalled_previous    = 1'b0;
+  logic [32:0]     stalled_record      = '0;
+  bit              reset_since_edge    = 1'b0;
+  int              reset_low_edges     = 0;
+  int              reset_high_edges    = 0;
+  int              last_reset_edges    = 0;
+
+  logic [511:0]    pass_data_history [4];
+  logic [7:0]      pass_side_history [4];
+  int              pass_history_depth = 0;
+  longint unsigned pass_checked       = 0;
+  longint unsigned pass_side_checked  = 0;
+  longint unsigned pass_matches [5];
+
+  always @(negedge rst_n) reset_since_edge = 1'b1;
+
+  function automatic bit valid_allowed();
+    if (!valid_from_file)
+      return 1'b1;
+    return valid_memory[int'((cycle - segment_start_cycle) % longint'(valid_length))][0];
+  endfunction
+
+  function automatic bit ready_next();
+    longint unsigned elapsed;
+    elapsed = cycle - segment_start_cycle;
+    case (ready_mode)
+      READY_STALL:  return elapsed >= STALL_CYCLES;
+      READY_FILE:   return ready_memory[int'(elapsed % longint'(ready_length))][0];
+      READY_MANUAL: return ready_manual;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void measure_latency(input longint byte_index, input bit hit, input int record);
+    int     beat;
+    longint latency;
+    if (byte_index < 0 || byte_index >= stream_bytes) begin
+      fail($sformatf("segment %0d record %0d: byte index %0d outside the stream (model)", segment_number, record,
+                     byte_index));
+      return;
+    end
+    beat = byte_beat[int'(byte_index)];
+    if (beat >= drive_next) begin
+      fail($sformatf("segment %0d record %0d taken before beat %0d, which holds byte %0d, was accepted",
+                     segment_number, record, beat, byte_index));
+      return;
+    end
+    latency = longint'(cycle) - accept_cycle[beat];
+    if (hit) begin
+      if (latency > segment_hit_latency)
+        segment_hit_latency = int'(latency);
+      if (latency > max_hit_latency) begin
+        max_hit_latency = int'(latency);
+        worst_hit       = $sformatf("segment %0d record %0d, byte index %0d", segment_number, record, byte_index);
+      end
+    end else if (latency > max_end_latency) begin
+      max_end_latency = int'(latency);
+    end
+  endfunction
+
+  function automatic void take_record();
+    logic [32:0] received;
+    logic [67:0] expected;
+    received = {m_axis_tlast, m_axis_tdata};
+    records_taken++;
+    if (received[32]) begin
+      packets_since_clear++;
+      segment_packets++;
+    end else begin
+      hits_since_clear += longint'(record_hits(received[31:0]));
+      segment_hits     += longint'(record_hits(received[31:0]));
+    end
+    if (!segment_open || expect_next >= expect_records) begin
+      fail($sformatf("unexpected record %s (segment %0d, %0d of %0d expected records already taken)",
+                     record_text(received[32], received[31:0]), segment_number, expect_next, expect_records));
+      return;
+    end
+    expected = expect_memory[expect_next];
+    if (received !== expected[64:32])
+      fail($sformatf("segment %0d record %0d: expected %s, got %s (byte index %0d)", segment_number, expect_next,
+                     record_text(expected[64], expected[63:32]), record_text(received[32], received[31:0]),
+                     expected[31:0]));
+    else
+      records_matched++;
+    taken_cycle[expect_next] = longint'(cycle);
+
+    // latency of every hit in the record
+    if (expected[64]) begin
+      measure_latency(longint'(expected[31:0]), 1'b0, expect_next);
+    end else begin
+      measure_latency(longint'(expected[31:0]), 1'b1, expect_next);
+      if (expected[63:62] == 2'b10)
+        measure_latency(longint'(expected[31:0]) - longint'(expected[36:32]), 1'b1, expect_next);
+    end
+    expect_next++;
+  endfunction
+
+  function automatic void accept_beat();
+    logic [19:0] word;
+    if (!drive_offered || drive_next >= stream_beats) begin
+      fail("a beat was accepted that the bench had not offered");
+      return;
+    end
+    word                     = stream_memory[drive_next];
+    accept_cycle[drive_next] = longint'(cycle);
+    bytes_since_clear       += word[17] ? 2 : 1;
+    segment_bytes           += word[17] ? 2 : 1;
+    beats_accepted++;
+    if (!presetn)
+      beats_in_apb_reset++;
+    drive_next++;
+    drive_offered       = 1'b0;
+    output_may_be_valid = 1'b1;
+  endfunction
+
+  function automatic void check_pass_through();
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      if (reset_low_edges > 0)
+        last_reset_edges = reset_low_edges;
+      reset_high_edges++;
+      reset_low_edges = 0;
+    end
+    if (checks_armed && pass_history_depth >= 2) begin
+      pass_checked++;
+      for (int delay = 1; delay <= pass_history_depth; delay++)
+        if (pt_out_data === pass_data_history[delay-1])
+          pass_matches[delay]++;
+      if (pt_out_data !== pass_data_history[1])
+        fail("pt_out_data differs from pt_in_data of two cycles before");
+
+      // sideband: 0 from the first edge in reset until two edges after the
+      // core leaves it, which is two edges after rst_n rises
+      if ((!rst_n && reset_low_edges >= 2) || (rst_n && reset_high_edges <= 4 && last_reset_edges >= 2)) begin
+        pass_side_checked++;
+        if (pt_out_side !== 8'h00)
+          fail($sformatf("pt_out_side is %02h %0d edges after rst_n %s, expected 00", pt_out_side,
+                         rst_n ? reset_high_edges : reset_low_edges, rst_n ? "rose" : "fell"));
+      end else if (rst_n && reset_high_edges >= 5) begin
+        pass_side_checked++;
+        if (pt_out_side !== pass_side_history[1])
+          fail($sformatf("pt_out_side is %02h, expected pt_in_side of two cycles before, %02h", pt_out_side,
+                         pass_side_history[1]));
+      end else if (pt_out_side !== 8'h00 && pt_out_side !== pass_side_history[1]) begin
+        fail($sformatf("pt_out_side is %02h around a core reset, neither 00 nor %02h", pt_out_side,
+                       pass_side_history[1]));
+      end
+    end
+    for (int delay = 3; delay > 0; delay--) begin
+      pass_data_history[delay] = pass_data_history[delay-1];
+      pass_side_history[delay] = pass_side_history[delay-1];
+    end
+    pass_data_history[0] = pt_in_data;
+    pass_side_history[0] = pt_in_side;
+    if (pass_history_depth < 4)
+      pass_history_depth++;
+  endfunction
+
+  always @(posedge clk) begin
+    bit           progress;
+    logic [511:0] random_data;
+    cycle    = cycle + 1;
+    progress = 1'b0;
+
+    // ports while rst_n is low, and rules outside it
+    if (!rst_n) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not low while rst_n is low");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not low while rst_n is low");
+      if (s_axis_tvalid)
+        valid_in_reset++;
+    end else if (checks_armed) begin
+      if ($isunknown(s_axis_tready))
+        fail("X on s_axis_tready");
+      if ($isunknown(m_axis_tvalid))
+        fail("X on m_axis_tvalid");
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tdata}))
+        fail("X on m_axis_tdata or m_axis_tlast while m_axis_tvalid is high");
+      if (s_axis_tready === 1'b1 && !enable_may_be_set)
+        fail("s_axis_tready is high while CTRL.ENABLE is 0");
+      if (m_axis_tvalid === 1'b1 && !output_may_be_valid)
+        fail("m_axis_tvalid is high although no beat was accepted since the core reset");
+    end
+
+    // m_axis holds a record until it is taken
+    if (stalled_previous && rst_n && !reset_since_edge) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail($sformatf("m_axis_tvalid fell before record %s was taken", record_text(stalled_record[32],
+                                                                                     stalled_record[31:0])));
+      else if ({m_axis_tlast, m_axis_tdata} !== stalled_record)
+        fail($sformatf("m_axis record changed from %s to %s while m_axis_tready was low",
+                       record_text(stalled_record[32], stalled_record[31:0]),
+                       record_text(m_axis_tlast, m_axis_tdata)));
+    end
+    stalled_previous = rst_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+    stalled_record   = {m_axis_tlast, m_axis_tdata};
+    reset_since_edge = 1'b0;
+
+    // handshakes at this edge
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      take_record();
+      progress = 1'b1;
+    end
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      accept_beat();
+      progress = 1'b1;
+    end
+
+    // next beat, held until it is accepted
+    if (!drive_offered) begin
+      if (drive_enable && drive_next < stream_beats && valid_allowed()) begin
+        s_axis_tdata  <= stream_memory[drive_next][15:0];
+        s_axis_tkeep  <= stream_memory[drive_next][17:16];
+        s_axis_tlast  <= stream_memory[drive_next][18];
+        s_axis_tvalid <= 1'b1;
+        drive_offered  = 1'b1;
+        offer_cycle[drive_next] = longint'(cycle);
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata  <= 16'($urandom);
+        s_axis_tkeep  <= 2'($urandom);
+        s_axis_tlast  <= 1'($urandom);
+      end
+    end
+    m_axis_tready <= ready_next();
+
+    // pass-through
+    check_pass_through();
+    for (int word = 0; word < 16; word++)
+      random_data[32*word +: 32] = $urandom;
+    pt_in_data <= random_data;
+    pt_in_side <= 8'($urandom);
+
+    // progress watchdog, while CTRL.ENABLE is 1
+    if (segment_open && enable_shadow && !watchdog_hold && !progress
+        && (drive_next < stream_beats || expect_next < expect_records)) begin
+      stuck_cycles++;
+      if (stuck_cycles == STUCK_CYCLES) begin
+        fail($sformatf("watchdog: no progress for %0d cycles in segment %0d (%0d of %0d beats accepted, %0d of %0d records taken)",
+                       STUCK_CYCLES, segment_number, drive_next, stream_beats, expect_next, expect_records));
+        stop_request = 1'b1;
+      end
+    end else begin
+      stuck_cycles = 0;
+    end
+  end
+
+  // apb_pready is low while presetn is low
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_reset_edges = 0;
+    else if (apb_reset_edges < 1000)
+      apb_reset_edges++;
+    if (!presetn && apb_pready !== 1'b0)
+      fail("apb_pready is not low while presetn is low");
+  end
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  function automatic void open_segment(input int segment, input ready_mode_t mode);
+    segment_number      = segment;
+    expect_next         = 0;
+    segment_bytes       = 0;
+    segment_packets     = 0;
+    segment_hits        = 0;
+    segment_hit_latency = -1;
+    drive_next          = 0;
+    drive_offered       = 1'b0;
+    ready_mode          = mode;
+    segment_start_cycle = cycle;
+    stuck_cycles        = 0;
+    segment_open        = 1'b1;
+    drive_enable        = 1'b1;
+  endfunction
+
+  task automatic start_stream(input int segment, input ready_mode_t mode);
+    @(negedge clk);
+    open_segment(segment, mode);
+  endtask
+
+  // offers beat 0 at once: a stream access in the first cycle after a reset
+  function automatic void start_stream_now(input int segment, input ready_mode_t mode);
+    open_segment(segment, mode);
+    s_axis_tdata  = stream_memory[0][15:0];
+    s_axis_tkeep  = stream_memory[0][17:16];
+    s_axis_tlast  = stream_memory[0][18];
+    s_axis_tvalid = 1'b1;
+    drive_offered = 1'b1;
+    offer_cycle[0] = longint'(cycle);
+  endfunction
+
+  task automatic finish_segment(input string label);
+    wait ((drive_next >= stream_beats && expect_next >= expect_records) || stop_request);
+    repeat (DRAIN_CYCLES)
+      @(posedge clk);
+    @(negedge clk);
+    segment_open = 1'b0;
+    drive_enable = 1'b0;
+    $display("%s: %0d beats, %0d bytes, %0d records, %0d end-of-packet records, %0d hits", label, drive_next,
+             segment_bytes, expect_next, segment_packets, segment_hits);
+
+    // model totals against the bench's own count
+    if (segment_bytes != counts_memory[0] || segment_packets != counts_memory[1] || segment_hits != counts_memory[2])
+      fail($sformatf("%s: counts file says %0d bytes, %0d packets, %0d hits; the bench counted %0d, %0d, %0d",
+                     label, counts_memory[0], counts_memory[1], counts_memory[2], segment_bytes, segment_packets,
+                     segment_hits));
+    candidates_since_clear += longint'(counts_memory[3]);
+  endtask
+
+  function automatic int rate_over(input int first_beat, input string label);
+    longint cycles;
+    longint bytes;
+    int     last;
+    last  = stream_beats - 1;
+    bytes = 0;
+    if (first_beat >= last) begin
+      fail($sformatf("%s: %0d beats leave no rate window after beat %0d (model)", label, stream_beats, first_beat));
+      return 0;
+    end
+    cycles = accept_cycle[last] - accept_cycle[first_beat];
+    for (int beat = first_beat + 1; beat <= last; beat++)
+      bytes += stream_memory[beat][17] ? 2 : 1;
+    $display("%s: %0d bytes in %0d cycles from beat %0d to beat %0d", label, bytes, cycles, first_beat, last);
+    return int'(bytes * 1000 / cycles);
+  endfunction
+
+  // one segment at full rate: its APB script, its stream, checks afterwards
+  task automatic run_segment(input int segment, input ready_mode_t mode, input string label);
+    load_segment(segment);
+    run_apb_lines(0, apb_lines, 1'b0, $sformatf("%s apb", label));
+    start_stream(segment, mode);
+    finish_segment(label);
+    check_status(1'b1, enable_shadow, label);
+    check_counters(label);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic reset_both();
+    for (int row = 0; row < 256; row++) begin
+      displacement_shadow[row] = '0;
+      displacement_known[row]  = 1'b0;
+    end
+    for (int row = 0; row < 1024; row++) begin
+      key_shadow[row]     = '0;
+      key_known[row]      = 1'b0;
+      pattern_shadow[row] = '0;
+      pattern_known[row]  = 1'b0;
+    end
+    for (int delay = 0; delay < 5; delay++)
+      pass_matches[delay] = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      pass_data_history[delay] = '0;
+      pass_side_history[delay] = '0;
+    end
+    #0.1;
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    checks_armed = 1'b1;
+    #40.0;
+    rst_n = 1'b1;
+    #1.3;
+    presetn = 1'b1;
+    repeat (4)
+      @(posedge pclk);
+  endtask
+
+  task automatic run_workload();
+    int rate;
+    run_segment(1, READY_HIGH, "workload");
+    rate = rate_over(WORKLOAD_WARM_UP, "workload rate");
+    $display("FIGURE bytes_per_kcycle %0d", rate);
+
+    // steady traffic window, for the power analysis of this run's activity
+    $display("FIGURE traffic_start_ns %0d", longint'((real'(accept_cycle[WORKLOAD_WARM_UP]) - 0.5) * clock_period_ns));
+    $display("FIGURE traffic_end_ns %0d", longint'((real'(accept_cycle[stream_beats - 1]) - 0.5) * clock_period_ns));
+    if (rate < RATE_TARGET)
+      fail($sformatf("workload: %0d bytes per kcycle, below %0d", rate, RATE_TARGET));
+  endtask
+
+  task automatic run_floor();
+    int rate;
+    run_segment(1, READY_HIGH, "floor");
+    rate = rate_over(RATE_WARM_UP, "floor rate");
+    $display("FIGURE floor_bytes_per_kcycle %0d", rate);
+    if (rate < FLOOR_TARGET)
+      fail($sformatf("floor: %0d bytes per kcycle, below %0d", rate, FLOOR_TARGET));
+  endtask
+
+  task automatic run_latency();
+    longint unsigned agreeing;
+    int              delay_found;
+    run_segment(1, READY_HIGH, "latency");
+    $display("latency: longest hit %0d cycles (%s), longest end-of-packet record %0d cycles", max_hit_latency,
+             worst_hit, max_end_latency);
+    if (max_hit_latency < 0)
+      fail("latency: no hit record was measured");
+    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+
+    // The limit is judged on the figure by the sign-off goal, so a miss is
+    // reported there with its value rather than hiding the figure.
+    if (max_hit_latency > HIT_LATENCY_LIMIT)
+      $display("MISS latency: a hit took %0d cycles, above %0d (%s)", max_hit_latency, HIT_LATENCY_LIMIT, worst_hit);
+
+    // pass-through delay that held in every checked cycle
+    delay_found = 0;
+    agreeing    = 0;
+    for (int delay = 1; delay <= 4; delay++)
+      if (pass_checked > 0 && pass_matches[delay] == pass_checked) begin
+        delay_found = delay;
+        agreeing++;
+      end
+    if (agreeing != 1)
+      fail($sformatf("latency: no single pass-through delay held in all %0d cycles", pass_checked));
+    $display("FIGURE passthrough_latency_cycles %0d", delay_found);
+    if (delay_found != 2)
+      fail($sformatf("latency: pass-through delay %0d cycles, expected 2", delay_found));
+  endtask
+
+  task automatic run_rate();
+    int rate;
+    for (int segment = 1; segment <= 2; segment++) begin
+      string label;
+      label = segment == 1 ? "rate segment 1 (alternating bytes)" : "rate segment 2 (run of zero bytes)";
+      run_segment(segment, READY_HIGH, label);
+      rate = rate_over(RATE_WARM_UP, label);
+      $display("%s: %0d bytes per kcycle, longest hit %0d cycles", label, rate, segment_hit_latency);
+      if (rate < RATE_TARGET)
+        fail($sformatf("%s: %0d bytes per kcycle, below %0d", label, rate, RATE_TARGET));
+      if (segment_hit_latency > HIT_LATENCY_LIMIT)
+        fail($sformatf("%s: a hit took %0d cycles, above %0d", label, segment_hit_latency, HIT_LATENCY_LIMIT));
+    end
+  endtask
+
+  // R1: the first hit must have waited while the ingress was held back
+  task automatic run_age();
+    int     record;
+    int     beat;
+    longint held;
+    int     later_beats;
+    run_segment(1, READY_HIGH, "age");
+    record = 0;
+    while (record < expect_records && expect_memory[record][64])
+      record++;
+    if (record >= expect_records || record >= expect_next) begin
+      fail("age: no hit record to judge (model)");
+      return;
+    end
+    beat        = byte_beat[int'(expect_memory[record][31:0])];
+    held        = 0;
+    later_beats = 0;
+    for (int later = beat + 1; later < drive_next && offer_cycle[later] < taken_cycle[record]; later++) begin
+      longint held_until;
+      held_until = accept_cycle[later] < taken_cycle[record] ? accept_cycle[later] : taken_cycle[record];
+      if (held_until > offer_cycle[later] + 1)
+        held += held_until - offer_cycle[later] - 1;
+      if (accept_cycle[later] < taken_cycle[record])
+        later_beats++;
+    end
+    $display("age: first hit (byte index %0d, beat %0d) left %0d cycles after its beat; %0d later beats accepted meanwhile, s_axis held %0d cycles",
+             expect_memory[record][31:0], beat, taken_cycle[record] - accept_cycle[beat], later_beats, held);
+    if (held == 0)
+      fail("age: s_axis_tready never held a beat back while the first hit was pending, so the age limit was not reached");
+  endtask
+
+  task automatic run_stall();
+    run_segment(1, READY_STALL, "stall segment 1 (no hits)");
+    run_segment(2, READY_STALL, "stall segment 2 (one hit held)");
+    load_pattern({case_folder, "tready.hex"}, 1'b1);
+    run_segment(3, READY_FILE, "stall segment 3 (tready pattern)");
+  endtask
+
+  task automatic run_random();
+    load_pattern({case_folder, "tready.hex"}, 1'b1);
+    load_pattern({case_folder, "valid.hex"}, 1'b0);
+    valid_from_file = 1'b1;
+    run_segment(1, READY_FILE, "random");
+    valid_from_file = 1'b0;
+  endtask
+
+  // core reset: mid-traffic, during APB accesses, short pulses cutting a
+  // counter read and a table write
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          cut_line;
+    int          received;
+
+    // segment 1, cut by rst_n 300 ps after an edge with tvalid high
+    load_segment(1);
+    run_apb_lines(0, apb_lines, 1'b0, "core_reset apb");
+    if (stream_beats <= CORE_CUT_BEAT + 1)
+      fail($sformatf("core_reset: segment 1 has %0d beats, too few to cut at beat %0d (model)", stream_beats,
+                     CORE_CUT_BEAT));
+    start_stream(1, READY_HIGH);
+    wait (drive_next > CORE_CUT_BEAT || stop_request);
+    #0.3;
+    rst_n          = 1'b0;
+    valid_in_reset = 0;
+    @(posedge clk);
+    @(negedge clk);
+    if (valid_in_reset == 0)
+      fail("core_reset: s_axis_tvalid was not high at the first edge after rst_n fell");
+    received = expect_next;
+    s_axis_tvalid = 1'b0;
+    drive_offered = 1'b0;
+    drive_enable  = 1'b0;
+    segment_open  = 1'b0;
+    $display("core_reset segment 1: rst_n fell after beat %0d; %0d of %0d records were taken before it", drive_next,
+             received, expect_records);
+    if (received == 0)
+      fail("core_reset: no record came out of segment 1 before the reset (model or design)");
+
+    // accesses while the core is in reset
+    apb_read_check(ADDRESS_ID, ID_VALUE, '1, "core_reset ID in reset");
+    apb_read(ADDRESS_STATUS, value, 1'b1, "core_reset STATUS in reset");
+    apb_read(ADDRESS_COUNT_BYTES, value, 1'b1, "core_reset CNT_BYTES in reset");
+    apb_write_check(ADDRESS_TABLE_DATA + 12'h4, 32'h5a5a_0001, 1'b0, "core_reset TBL_DATA1 in reset");
+    check_table_data(1, "core_reset in reset");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b0, TABLE_KEY, 0), 1'b1, "core_reset table read in reset");
+    check_table_data(0, "core_reset after a table read in reset");
+    load_segment(2);
+
+    // release, with a beat and an APB access in the first cycle
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_stream_now(2, READY_HIGH);
+    apb_transfer(1'b0, ADDRESS_CTRL, 32'h0, value, error, aborted, 1'b1);
+    $display("core_reset: CTRL read in the first pclk cycle after rst_n rose: PSLVERR %0d, data %08h", error, value);
+    if (aborted || (!error && value != 0))
+      fail($sformatf("core_reset: CTRL read after the reset gave %08h (error %0d), expected ENABLE 0", value, error));
+    check_status(1'b1, 1'b0, "core_reset after reset");
+    check_counters("core_reset after reset");
+
+    // segment 2 on the tables kept through the reset
+    run_apb_lines(0, apb_lines, 1'b0, "core_reset apb2");
+    finish_segment("core_reset segment 2");
+    check_status(1'b1, enable_shadow, "core_reset segment 2");
+    check_counters("core_reset segment 2");
+
+    // counter read cut by a 3 ns pulse between pclk edges, while it crosses
+    fork
+      apb_transfer(1'b0, ADDRESS_COUNT_BYTES, 32'h0, value, error, aborted);
+      begin
+        @(apb_setup_ended);
+        #3.0;
+        rst_n = 1'b0;
+        #3.0;
+        rst_n = 1'b1;
+      end
+    join
+    if (aborted || !error)
+      fail("core_reset: a counter read cut by a 3 ns rst_n pulse did not end with PSLVERR");
+    apb_transfer(1'b0, ADDRESS_COUNT_BYTES, 32'h0, value, error, aborted);
+    $display("core_reset: CNT_BYTES read right after the pulse: PSLVERR %0d, data %08h", error, value);
+    if (aborted || (!error && value != 0))
+      fail($sformatf("core_reset: CNT_BYTES read after the pulse gave %08h, expected 0", value));
+    check_counters("core_reset after the pulse");
+
+    // table load cut by a 3 ns pulse after the core has taken the command,
+    // then restarted
+    load_segment(3);
+    cut_line = command_line(3);
+    if (cut_line < 0) begin
+      fail("core_reset: apb3.hex has fewer than 3 table writes (model)");
+      return;
+    end
+    run_apb_lines(0, cut_line, 1'b0, "core_reset apb3");
+    fork
+      apb_transfer(1'b1, apb_memory[cut_line][43:32], apb_memory[cut_line][31:0], value, error, aborted);
+      begin
+        @(apb_access_started);
+        #3.0;
+        rst_n = 1'b0;
+        #3.0;
+        rst_n = 1'b1;
+        start_stream_now(3, READY_HIGH);
+      end
+    join
+    if (aborted || !error)
+      fail("core_reset: a table write cut by a 3 ns rst_n pulse did not end with PSLVERR");
+    forget_table_command(apb_memory[cut_line][31:0]);
+    apb_transfer(1'b0, ADDRESS_CTRL, 32'h0, value, error, aborted);
+    $display("core_reset: CTRL read right after the pulse: PSLVERR %0d, data %08h", error, value);
+    if (aborted || (!error && value != 0))
+      fail($sformatf("core_reset: CTRL read after the pulse gave %08h, expected ENABLE 0", value));
+    run_apb_lines(0, apb_lines, 1'b0, "core_reset apb3 again");
+    finish_segment("core_reset segment 3");
+    check_status(1'b1, enable_shadow, "core_reset segment 3");
+    check_counters("core_reset segment 3");
+  endtask
+
+  // APB reset alone: mid-traffic, cutting a counter read, cutting a table write
+  task automatic run_apb_reset();
+    logic [31:0]     value;
+    logic [31:0]     cut_command;
+    bit              error;
+    bit              aborted;
+    int              cut_line;
+    longint unsigned low_bound;
+
+    load_segment(1);
+    run_apb_lines(0, apb_lines, 1'b0, "apb_reset apb");
+    for (int word = 0; word < 8; word++)
+      apb_write_check(ADDRESS_TABLE_DATA + 12'(4 * word), 32'h3c00_0000 + word, 1'b0, "apb_reset TBL_DATA");
+    if (stream_beats <= APB_CUT_BEAT + 200)
+      fail($sformatf("apb_reset: segment 1 has %0d beats, too few (model)", stream_beats));
+
+    // presetn low for 200 ns while beats flow
+    start_stream(1, READY_HIGH);
+    wait (drive_next > APB_CUT_BEAT || stop_request);
+    @(posedge pclk);
+    #2.0;
+    presetn            = 1'b0;
+    beats_in_apb_reset = 0;
+    #200.0;
+    presetn   = 1'b1;
+    low_bound = bytes_since_clear;
+    apb_transfer(1'b0, ADDRESS_COUNT_BYTES, 32'h0, value, error, aborted, 1'b1);
+    $display("apb_reset: %0d beats accepted while presetn was low; CNT_BYTES read in the first pclk cycle after: %0d",
+             beats_in_apb_reset, value);
+    if (beats_in_apb_reset == 0)
+      fail("apb_reset: no beat was accepted while presetn alone was low");
+    if (aborted || error || value < low_bound[31:0] || value > bytes_since_clear[31:0])
+      fail($sformatf("apb_reset: CNT_BYTES read after presetn gave %0d (error %0d), expected %0d to %0d", value,
+                     error, low_bound, bytes_since_clear));
+    for (int word = 0; word < 8; word++)
+      check_table_data(word, "apb_reset after presetn");
+
+    // counter read cut by presetn
+    low_bound = packets_since_clear;
+    fork
+      apb_transfer(1'b0, ADDRESS_COUNT_PACKETS, 32'h0, value, error, aborted);
+      begin
+        @(apb_access_started);
+        #7.0;
+        presetn = 1'b0;
+        #50.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!aborted)
+      fail("apb_reset: the counter read was not cut by presetn (bench timing)");
+    apb_transfer(1'b0, ADDRESS_COUNT_PACKETS, 32'h0, value, error, aborted, 1'b1);
+    if (aborted || error || value < low_bound[31:0] || value > packets_since_clear[31:0])
+      fail($sformatf("apb_reset: CNT_PACKETS read after presetn gave %0d (error %0d), expected %0d to %0d", value,
+                     error, low_bound, packets_since_clear));
+    finish_segment("apb_reset segment 1");
+    check_status(1'b1, enable_shadow, "apb_reset segment 1");
+    check_counters("apb_reset segment 1");
+
+    // table write cut by presetn completes in the core
+    load_segment(2);
+    cut_line = command_line(3);
+    if (cut_line < 0) begin
+      fail("apb_reset: apb2.hex has fewer than 3 table writes (model)");
+      return;
+    end
+    run_apb_lines(0, cut_line, 1'b0, "apb_reset apb2");
+    cut_command = apb_memory[cut_line][31:0];
+    fork
+      apb_transfer(1'b1, ADDRESS_TABLE_COMMAND, cut_command, value, error, aborted);
+      begin
+        @(apb_access_started);
+        #7.0;
+        apply_table_command(cut_command);
+        presetn = 1'b0;
+        #50.0;
+        presetn = 1'b1;
+      end
+    join
+    if (!aborted)
+      fail("apb_reset: the table write was not cut by presetn (bench timing)");
+    apb_transfer(1'b1, ADDRESS_TABLE_COMMAND, table_command(1'b0, int'(cut_command[29:28]), int'(cut_command[9:0])),
+                 value, error, aborted, 1'b1);
+    if (aborted || error)
+      fail("apb_reset: table read in the first pclk cycle after presetn did not complete cleanly");
+    else if (cut_command[29:28] == 2'(TABLE_PATTERN))
+      for (int word = 0; word < 8; word++)
+        check_table_data(word, "apb_reset row written across presetn");
+    else
+      check_table_data(0, "apb_reset row written across presetn");
+    run_apb_lines(0, apb_lines, 1'b0, "apb_reset apb2 again");
+    start_stream(2, READY_HIGH);
+    finish_segment("apb_reset segment 2");
+    check_status(1'b1, enable_shadow, "apb_reset segment 2");
+    check_counters("apb_reset segment 2");
+  endtask
+
+  // registers, table access rules, readback, CLEAR and counters
+  task automatic run_tables();
+    logic [31:0] value;
+    logic [11:0] unmapped [9];
+    logic [11:0] read_only [6];
+    int          key_row;
+    int          displacement_row;
+    int          pattern_row;
+    int          patterns_read;
+    int          idle_cycles;
+    int          accepted_before;
+    bit          displacement_loaded [256];
+    bit          key_loaded [1024];
+
+    unmapped  = '{12'h010, 12'h014, 12'h018, 12'h01c, 12'h050, 12'h07c, 12'h100, 12'h800, 12'hffc};
+    read_only = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_COUNT_BYTES, ADDRESS_COUNT_PACKETS, ADDRESS_COUNT_HITS,
+                  ADDRESS_COUNT_CANDIDATES};
+
+    // identity, reset values, address decoding
+    for (int low = 0; low < 4; low++)
+      apb_read_check(ADDRESS_ID + 12'(low), ID_VALUE, '1, "tables ID");
+    apb_read_check(ADDRESS_CTRL, 32'h0, '1, "tables CTRL after reset");
+    check_status(1'b1, 1'b0, "tables after reset");
+    check_counters("tables after reset");
+    apb_read_check(ADDRESS_TABLE_COMMAND, 32'h0, '1, "tables TBL_CMD reads 0");
+    foreach (unmapped[entry]) begin
+      apb_read(unmapped[entry], value, 1'b1, "tables unmapped read");
+      apb_write_check(unmapped[entry], 32'hffff_ffff, 1'b1, "tables unmapped write");
+    end
+    foreach (read_only[entry])
+      apb_write_check(read_only[entry], 32'hffff_ffff, 1'b1, "tables read-only write");
+    apb_read_check(ADDRESS_ID, ID_VALUE, '1, "tables ID after writes");
+    apb_read_check(ADDRESS_CTRL, 32'h0, '1, "tables CTRL after writes");
+    check_status(1'b1, 1'b0, "tables after writes");
+    check_counters("tables after writes");
+
+    // staging words
+    for (int word = 0; word < 8; word++)
+      apb_write_check(ADDRESS_TABLE_DATA + 12'(4 * word), 32'h9e37_79b9 * (word + 1), 1'b0, "tables TBL_DATA");
+    for (int word = 0; word < 8; word++)
+      check_table_data(word, "tables staging");
+    apb_write_check(ADDRESS_TABLE_DATA + 12'h3, 32'h0bad_cafe, 1'b0, "tables TBL_DATA0 with paddr[1:0] 3");
+    apb_read_check(ADDRESS_TABLE_DATA + 12'h2, 32'h0bad_cafe, '1, "tables TBL_DATA0 with paddr[1:0] 2");
+    check_table_data(1, "tables staging after a low-address write");
+
+    // load, ending with ENABLE 1
+    load_segment(1);
+    run_apb_lines(0, apb_lines, 1'b0, "tables apb");
+    key_row          = -1;
+    displacement_row = -1;
+    pattern_row      = -1;
+    for (int row = 0; row < 1024 && key_row < 0; row++)
+      if (key_known[row] && key_shadow[row][31])
+        key_row = row;
+    for (int row = 0; row < 256 && displacement_row < 0; row++)
+      if (displacement_known[row] && displacement_shadow[row][20])
+        displacement_row = row;
+    for (int row = 0; row < 1024 && pattern_row < 0; row++)
+      if (pattern_known[row])
+        pattern_row = row;
+    if (key_row < 0 || displacement_row < 0 || pattern_row < 0) begin
+      fail("tables: the load holds no valid key, displacement or pattern row (model)");
+      return;
+    end
+
+    // commands while ENABLE is 1 end with PSLVERR and change nothing
+    apb_write_check(ADDRESS_TABLE_DATA, ~key_shadow[key_row], 1'b0, "tables stage");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_KEY, key_row), 1'b1, "tables key write while enabled");
+    apb_write_check(ADDRESS_TABLE_DATA, {11'h0, ~displacement_shadow[displacement_row]}, 1'b0, "tables stage");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_DISPLACEMENT, displacement_row), 1'b1,
+                    "tables displacement write while enabled");
+    for (int word = 0; word < 8; word++)
+      apb_write_check(ADDRESS_TABLE_DATA + 12'(4 * word), ~pattern_shadow[pattern_row][32*word +: 32], 1'b0,
+                      "tables stage");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_PATTERN, pattern_row), 1'b1,
+                    "tables pattern write while enabled");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b0, TABLE_KEY, key_row), 1'b1, "tables key read while enabled");
+    for (int word = 0; word < 8; word++)
+      check_table_data(word, "tables staging after a refused read");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_CLEAR, 0), 1'b1, "tables CLEAR while enabled");
+    start_stream(1, READY_HIGH);
+    finish_segment("tables segment 1");
+    check_status(1'b1, 1'b1, "tables segment 1");
+    check_counters("tables segment 1");
+
+    // CLEAR_COUNTERS keeps ENABLE and reads 0
+    apb_write_check(ADDRESS_CTRL, 32'h3, 1'b0, "tables CLEAR_COUNTERS");
+    apb_read_check(ADDRESS_CTRL, 32'h1, '1, "tables CTRL after CLEAR_COUNTERS");
+    check_counters("tables after CLEAR_COUNTERS");
+
+    // commands while the pipeline is busy with ENABLE 0
+    ready_manual  = 1'b0;
+    watchdog_hold = 1'b1;
+    start_stream(1, READY_MANUAL);
+    idle_cycles = 0;
+    while (idle_cycles < 100 && drive_next < stream_beats) begin
+      accepted_before = drive_next;
+      @(negedge clk);
+      idle_cycles = drive_next == accepted_before ? idle_cycles + 1 : 0;
+    end
+    apb_write_check(ADDRESS_CTRL, 32'h0, 1'b0, "tables ENABLE 0 while busy");
+    if (expect_next >= expect_records)
+      fail("tables: no record is held while m_axis_tready is low (model)");
+    check_status(1'b0, 1'b0, "tables busy");
+    apb_write_check(ADDRESS_TABLE_DATA, ~key_shadow[key_row], 1'b0, "tables stage");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_KEY, key_row), 1'b1, "tables key write while busy");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_CLEAR, 0), 1'b1, "tables CLEAR while busy");
+    apb_write_check(ADDRESS_CTRL, 32'h1, 1'b0, "tables ENABLE 1 again");
+    @(negedge clk);
+    ready_manual  = 1'b1;
+    watchdog_hold = 1'b0;
+    finish_segment("tables segment 1 held");
+    check_status(1'b1, 1'b1, "tables segment 1 held");
+    check_counters("tables segment 1 held");
+
+    // readback of every displacement and key row and of loaded pattern rows
+    apb_write_check(ADDRESS_CTRL, 32'h0, 1'b0, "tables ENABLE 0");
+    check_status(1'b1, 1'b0, "tables disabled");
+    for (int row = 0; row < 256; row++)
+      if (displacement_known[row])
+        table_readback(TABLE_DISPLACEMENT, row, $sformatf("tables displacement row %0d", row));
+    for (int row = 0; row < 1024; row++)
+      if (key_known[row])
+        table_readback(TABLE_KEY, row, $sformatf("tables key row %0d", row));
+    patterns_read = 0;
+    for (int row = 0; row < 1024 && patterns_read < 64; row++)
+      if (pattern_known[row]) begin
+        table_readback(TABLE_PATTERN, row, $sformatf("tables pattern row %0d", row));
+        patterns_read++;
+      end
+
+    // displacement address bits 9:8 and DATA0 bits 31:21 are ignored
+    table_readback(TABLE_DISPLACEMENT, displacement_row + 'h300, "tables displacement row, address bits 9:8 set");
+    apb_write_check(ADDRESS_TABLE_DATA, {11'h7ff, displacement_shadow[displacement_row]}, 1'b0, "tables stage");
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_DISPLACEMENT, displacement_row), 1'b0,
+                    "tables displacement write with DATA0 bits 31:21 set");
+    table_readback(TABLE_DISPLACEMENT, displacement_row, "tables displacement row written with bits 31:21 set");
+
+    // CLEAR zeroes displacement and key rows, pattern rows stay; the rows
+    // that held data before are the ones that show it
+    for (int row = 0; row < 256; row++)
+      displacement_loaded[row] = displacement_shadow[row] != 0;
+    for (int row = 0; row < 1024; row++)
+      key_loaded[row] = key_shadow[row] != 0;
+    apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_CLEAR, 0), 1'b0, "tables CLEAR");
+    for (int row = 0; row < 256; row++)
+      if (displacement_loaded[row] || row % 16 == 0)
+        table_readback(TABLE_DISPLACEMENT, row, $sformatf("tables displacement row %0d after CLEAR", row));
+    for (int row = 0; row < 1024; row++)
+      if (key_loaded[row] || row % 64 == 0)
+        table_readback(TABLE_KEY, row, $sformatf("tables key row %0d after CLEAR", row));
+    patterns_read = 0;
+    for (int row = 0; row < 1024 && patterns_read < 64; row++)
+      if (pattern_known[row]) begin
+        table_readback(TABLE_PATTERN, row, $sformatf("tables pattern row %0d after CLEAR", row));
+        patterns_read++;
+      end
+
+    // traffic on cleared tables finds nothing
+    apb_write_check(ADDRESS_CTRL, 32'h1, 1'b0, "tables ENABLE 1 after CLEAR");
+    run_segment(2, READY_HIGH, "tables segment 2 (cleared)");
+
+    // reload without pattern rows: the kept pattern banks still match
+    load_segment(1);
+    run_apb_lines(0, apb_lines, 1'b1, "tables apb without patterns");
+    start_stream(1, READY_HIGH);
+    finish_segment("tables segment 1 after reload");
+    check_status(1'b1, 1'b1, "tables segment 1 after reload");
+    check_counters("tables segment 1 after reload");
+  endtask
+
+  // ==========================================================================
+  // Sequence and verdict
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("run %s: %0d beats accepted, %0d records taken, %0d matched, %0d APB transfers (%0d with PSLVERR)",
+             test_name, beats_accepted, records_taken, records_matched, apb_transfers, apb_errors);
+    $display("run %s: pass-through checked in %0d cycles (sideband in %0d), longest hit %0d cycles",
+             test_name, pass_checked, pass_side_checked, max_hit_latency);
+    if (segment_open && (drive_next < stream_beats || expect_next < expect_records))
+      fail($sformatf("run ended inside segment %0d: %0d of %0d beats, %0d of %0d records", segment_number,
+                     drive_next, stream_beats, expect_next, expect_records));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL run %s: %0d failures", test_name, failures);
+    end
+    $finish;
+  endtask
+
+  initial begin : sequence_of_run
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    case_folder = {"tests/cases/", test_name, "/"};
+    $display("run %s: clk period %0.3f ns, pclk period 10 ns, cases from %s", test_name, clock_period_ns, case_folder);
+    reset_both();
+    apb_read_check(ADDRESS_ID, ID_VALUE, '1, "ID");
+    case (test_name)
+      "workload":   run_workload();
+      "floor":      run_floor();
+      "latency":    run_latency();
+      "rate":       run_rate();
+      "order":      run_segment(1, READY_HIGH, "order");
+      "age":        run_age();
+      "stall":      run_stall();
+      "packets":    run_segment(1, READY_HIGH, "packets");
+      "core_reset": run_core_reset();
+      "apb_reset":  run_apb_reset();
+      "tables":     run_tables();
+      "random":     run_random();
+      default:      fail($sformatf("unknown run +test=%s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // stop on too many failures or a watchdog
+  initial begin : stop_on_request
+    wait (stop_request);
+    #1.0;
+    finish_run();
+  end
+
+  // run time limit
+  initial begin : run_time_limit
+    #(RUN_TIME_LIMIT_NS);
+    fail($sformatf("watchdog: run time limit of %0.0f ns reached", RUN_TIME_LIMIT_NS));
+    finish_run();
+  end
+
+endmodule
