@@ -1,0 +1,164 @@
+# ============================================================================
+# cts.tcl : clock trees and timing repair of pme
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ---- fast corner ------------------------------------------------------------
+# common.tcl reads the slow libraries. The fast ones are read beside them and
+# each set becomes a scene, so that hold is repaired at FF while setup is
+# repaired at SS. The kit's RVT FF SIMPLE file is a link to another version,
+# so links are skipped to read that library once.
+set slow_libs {}
+set fast_libs {}
+foreach vt $stage_vts {
+    lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
+        if {[file type $lib] eq "link"} continue
+        read_liberty $lib
+        lappend fast_libs $lib
+    }
+}
+foreach macro $::env(PME_MACROS) {
+    lappend slow_libs $platform/lib/NLDM/$macro.lib
+    lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
+
+# The scenes must exist before the platform's layer RC is set, which sizes
+# its tables by scene.
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+open_stage stitch
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- clock wires ------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M4 to M7,
+# so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# ---- SRAM clocks off the tree -----------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins are taken off here and hung on the
+# register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set term [$inst findITerm clk]
+    set net  [$term getNet]
+    if {$net eq "NULL" || $net ne [[$block findBTerm clk] getNet]} {
+        utl::error FLW 50 "[$inst getName] is not clocked straight from clk"
+    }
+    $term disconnect
+    lappend srams $inst
+}
+
+# ---- clock trees ------------------------------------------------------------
+set clock_buffer BUFx12_ASAP7_75t_[string map {VT ""} [lindex $stage_vts 0]]
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets
+
+# ---- SRAM clocks on the register tree ---------------------------------------
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
+# ungated clk tree, driven by the same net. The SRAM clock pin loads 25 fF,
+# which would slow a shared leaf and the flops on it.
+proc leaf_buffers {net} {
+    set leaves {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+        lappend leaves {*}[leaf_buffers $output]
+    }
+    return [lsort -unique $leaves]
+}
+
+set leaves [leaf_buffers [[$block findBTerm clk] getNet]]
+if {[llength $leaves] == 0} {
+    utl::error FLW 51 "the clk tree has no leaf buffers"
+}
+
+set number 0
+foreach sram $srams {
+    set pin [[$sram findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    set best_distance 0
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $leaf
+            set best_distance $distance
+        }
+    }
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$number"]
+    set net    [odb::dbNet_create $block "sram_clock_$number"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s on the branch of %s, %.1f um away" [$sram getName] [$nearest getName] \
+        [expr {$best_distance / double($dbu)}]]
+    incr number
+}
+detailed_placement
+global_connect
+
+# ---- constraints with the tree ----------------------------------------------
+# Port delays count from the mean clock arrival at the registers, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+constrain_design
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set reports $build/reports
+foreach scene {slow fast} {
+    report_clock_skew -scenes $scene
+    report_clock_latency -scenes $scene -clocks clk > $reports/cts_latency_$scene.rpt
+}
+report_tns
+report_wns
+report_worst_slack -min
+
+# ---- timing repair ----------------------------------------------------------
+# Setup is repaired with 10 ps in hand for routing, and hold with 10 ps at
+# both corners, mostly at the SRAM inputs and on the scan shift paths.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ---- reports ----------------------------------------------------------------
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+foreach scene {slow fast} {
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 3
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 3
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_cell_usage
+report_design_area
+
+save_stage cts

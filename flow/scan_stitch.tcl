@@ -1,0 +1,243 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains of pme stitched by location
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- flops by clock domain --------------------------------------------------
+# A gated clock belongs to the clock that feeds its gate. The reset
+# synchronizers' DFFASRHQN cells have no scan twin and stay off the chains.
+proc scan_flops_below {net} {
+    set flops {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$term getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend flops $inst
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend flops {*}[scan_flops_below [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            lappend flops {*}[scan_flops_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $flops
+}
+
+set clk_flops  [scan_flops_below [[$block findBTerm clk] getNet]]
+set pclk_flops [scan_flops_below [[$block findBTerm pclk] getNet]]
+
+set scan_total 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_total }
+}
+if {[llength $clk_flops] + [llength $pclk_flops] != $scan_total} {
+    utl::error FLW 40 "[llength $clk_flops] clk and [llength $pclk_flops] pclk scan flops of $scan_total"
+}
+
+# ---- chain count ------------------------------------------------------------
+# The last chain shifts the pclk flops, the others share the clk flops.
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+set clk_chains [expr {$chains - 1}]
+set max_length 550
+
+set clk_length [expr {int(ceil(double([llength $clk_flops]) / $clk_chains))}]
+if {$clk_length > $max_length || [llength $pclk_flops] > $max_length} {
+    utl::error FLW 41 "chains of $clk_length clk or [llength $pclk_flops] pclk flops exceed $max_length"
+}
+
+# ---- regions ----------------------------------------------------------------
+# The clk flops are cut in two across the longer side of their box, with each
+# half holding flops in proportion to its share of chains, until every region
+# holds one chain.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc located {flops} {
+    set points {}
+    foreach inst $flops {
+        lappend points [list $inst {*}[center $inst]]
+    }
+    return $points
+}
+
+proc bisect {points parts} {
+    if {$parts == 1} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set low_parts [expr {$parts / 2}]
+    set cut [expr {round(double([llength $sorted]) * $low_parts / $parts)}]
+    return [concat \
+        [bisect [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+        [bisect [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+# ---- order within a region --------------------------------------------------
+# Bands run along the longer side of the region, starting at its south or west
+# edge, and alternate in direction. A band height of sqrt(3 A / n) balances the
+# hops along a band against those across it.
+proc serpentine {points} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0)}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
+    set along  [expr {$width >= $height ? 1 : 2}]
+    set across [expr {3 - $along}]
+    set origin [expr {$across == 2 ? $y0 : $x0}]
+    set band   [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $points]))}]
+
+    set bands {}
+    foreach point $points {
+        dict lappend bands [expr {int(([lindex $point $across] - $origin) / $band)}] $point
+    }
+    set order {}
+    foreach index [lsort -integer [dict keys $bands]] {
+        set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+        foreach point [lsort -integer $direction -index $along [dict get $bands $index]] {
+            lappend order [lindex $point 0]
+        }
+    }
+    return $order
+}
+
+set regions [bisect [located $clk_flops] $clk_chains]
+set regions [lsort -real -index 0 [lmap region $regions {
+    list [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 1 }]] / double([llength $region])}] $region
+}]]
+set orders {}
+foreach region $regions {
+    lappend orders [serpentine [lindex $region 1]]
+}
+lappend orders [serpentine [located $pclk_flops]]
+
+# ---- synchronizers ----------------------------------------------------------
+# A chain that ended on a synchronizer's first stage would hand an unsettled
+# value to scan_out, so such a flop trades places with the one before it.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lindex $orders $chain]
+    if {[string match *first_stage* [[lindex $order end] getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        lset orders $chain $order
+    }
+}
+
+# ---- stitching --------------------------------------------------------------
+# SDFH has only QN, so every flop inverts the shifted bit. Placement left the
+# scan inputs without a load and tied the scan outputs low, so each scan port
+# gets its own buffer here.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_[string map {VT ""} [lindex $stage_vts 0]]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc output_net {inst} {
+    set term [$inst findITerm QN]
+    set net  [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $term connect $net
+    }
+    return $net
+}
+
+set chain_report {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lindex $orders $chain]
+
+    set in_port  [$block findBTerm "scan_in\[$chain\]"]
+    set in_net   [$in_port getNet]
+    set in_box   [$in_port getBBox]
+    set buffer   [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $head_net
+    $buffer setLocation [$in_box xMin] [$in_box yMin]
+    $buffer setPlacementStatus PLACED
+
+    set previous $head_net
+    set wire 0
+    set last_point [list [$in_box xMin] [$in_box yMin]]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        if {[[$inst findITerm SE] getNet] eq "NULL"} {
+            utl::error FLW 42 "[$inst getName] has no scan enable"
+        }
+        set previous [output_net $inst]
+        set point [center $inst]
+        set wire [expr {$wire + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+        set last_point $point
+    }
+
+    # scan_out keeps its port buffer, or gets one in place of its tie cell
+    set out_port   [$block findBTerm "scan_out\[$chain\]"]
+    set out_net    [$out_port getNet]
+    set out_box    [$out_port getBBox]
+    set out_driver ""
+    foreach term [$out_net getITerms] {
+        if {[$term isOutputSignal]} { set out_driver [$term getInst] }
+    }
+    if {$out_driver ne "" && [string match TIE* [[$out_driver getMaster] getName]]} {
+        odb::dbInst_destroy $out_driver
+        set out_driver ""
+    }
+    if {$out_driver eq ""} {
+        set out_driver [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+        [$out_driver findITerm Y] connect $out_net
+        $out_driver setLocation [$out_box xMin] [$out_box yMin]
+        $out_driver setPlacementStatus PLACED
+    } elseif {[string match BUF* [[$out_driver getMaster] getName]]} {
+        [$out_driver findITerm A] disconnect
+    } else {
+        utl::error FLW 43 "scan_out\[$chain\] is driven by [$out_driver getName]"
+    }
+    [$out_driver findITerm A] connect $previous
+
+    set domain [expr {$chain == $chains - 1 ? "pclk" : "clk"}]
+    lappend chain_report [format "%-6d %-5s %5d %9.0f  %s  %s" $chain $domain [llength $order] \
+        [expr {$wire / double($dbu)}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+
+# ---- legalization and repair ------------------------------------------------
+# The long nets from the port buffers and to the output buffers get repeaters
+# here. SLVT stays out, and test_mode is freed, as in placement.
+detailed_placement
+estimate_parasitics -placement
+set_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+global_connect
+check_placement -verbose
+
+# ---- reports ----------------------------------------------------------------
+set reports $build/reports
+set file [open $reports/scan_chains.rpt w]
+puts $file [format "%-6s %-5s %5s %9s  %s" chain clock flops "wire um" "first and last flop"]
+puts $file [join $chain_report \n]
+close $file
+puts [join $chain_report \n]
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+save_stage stitch
