@@ -8,19 +8,25 @@ Eunice-PME Design Review
 The architecture was reviewed before design work against the requirements
 alone, by reviewers who had no part in it. Only faults that could be shown with
 a failing case were reported. The table below keeps every finding under its
-number, with the fix now in the Eunice-PME Specification and the test or run
-that covers it. The bench runs are those of the self-checking top-level
-testbench, and synthesis figures are recorded in ``runs/``.
+number, with the fix now in the Eunice-PME Specification, the test or run that
+covers it, and its status. Findings R11 and R12 came later, from the bench runs
+and from the derivation of the accept rules on the RTL.
+
+The bench runs are those of the self-checking top-level testbench on the RTL,
+in the bench check of ``signoff run --only lock,design,bench`` at commit
+8244a43. The synthesis figures come from the first synthesis and placement run
+(``runs/01_first_placement.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 30 25
+   :widths: 5 30 7 24 26 8
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - A 32-byte pattern ends at offset 0 of beat b, so byte 2b + 1 is also
        in its slice. Counted from the live 64-byte history, a wait of 8 beats
@@ -28,13 +34,14 @@ testbench, and synthesis figures are recorded in ``runs/``.
        first byte. Bank 0 candidates reach this age while every queue holds
        fewer than 5 entries.
      - high
-     - No beat is accepted more than 15 beats after a candidate that has not
-       taken its slice (7 beats after queue entry), derived byte by byte from
-       the lane copy. The lane asserts the distance. Specification, sections
-       6.1 and 9.3.
-     - Bench run age, in which the pattern held to the limit by contention
-       matches and a copy with its first byte changed does not. Not yet
-       covered.
+     - No beat is accepted more than AGE_LIMIT = 15 beats after a candidate
+       that has not been granted (8 beats after queue entry), derived byte
+       by byte from the lane copy. The lane asserts the distance.
+       Specification, sections 6.1 and 9.3.
+     - Bench run age, pass. The pattern held to the limit by contention
+       matches, a copy with its first byte changed does not, and s_axis_tready
+       held beats back while the first hit was pending.
+     - closed
    * - R2
      - Queue A holds position 9 for bank 2, queue B holds 10 for bank 2 and
        then 12 for bank 0, queue C holds 13 for bank 0. Lane 0 emits 13
@@ -45,19 +52,22 @@ testbench, and synthesis figures are recorded in ``runs/``.
      - A hit FIFO for each lookup, in position order. A grant needs a free
        entry in that FIFO. The merge releases the oldest beat only past the
        watermark. Specification, sections 6.2 to 6.4.
-     - Bench run order, with both cases, hits in model order and a progress
-       watchdog. Not yet covered.
+     - Bench run order, pass, with both cases, every record in model order
+       and a progress watchdog.
+     - closed
    * - R3
      - m_axis_tready is low for 1,000 cycles while 64-byte packets without
        hits arrive. No candidate is queued, so the ingress keeps accepting,
        and 31 end-of-packet records overflow the merge. A hit held meanwhile
        has a 7-bit tag that wraps.
      - high
-     - End-of-packet room and tag span are accept rules at the ingress, with
-       8-bit tags. Specification, sections 6.1 and 9.6.
-     - Bench run stall, with that stall and release (every packet closed
-       once and in order), the same with one hit held, and random
-       m_axis_tready. Not yet covered.
+     - End-of-packet room and tag span (WRAP_LIMIT = 126) are accept rules
+       at the ingress, with 8-bit tags. Specification, sections 6.1, 9.5 and
+       9.7.
+     - Bench run stall, pass, with that stall and release (every packet
+       closed once and in order), the same with one hit held, and
+       m_axis_tready from a pattern.
+     - closed
    * - R4
      - A: rst_n is low for 20 cycles while a queue holds write pointer 9 and
        read pointer 4. The clock gate's enable stays 0, the pointers keep
@@ -68,9 +78,10 @@ testbench, and synthesis figures are recorded in ``runs/``.
      - The reset is ORed into every clock gate enable of a group with a
        reset. s_axis_tready, m_axis_tvalid and apb_pready are ANDed with the
        synchronizer output, which falls at once. Specification, section 7.2.
-     - Bench run core_reset (both cases, port checks during reset and an
-       access in the first cycle after it), and apb_reset for apb_pready. Not
-       yet covered.
+     - Bench run core_reset, pass, with both cases, port checks during reset
+       and an access in the first cycle after it. Bench run apb_reset, pass,
+       for apb_pready.
+     - closed
    * - R5
      - A table write raises the request, and rst_n is low for 3 ns between
        pclk edges. The core leaves reset with the acknowledge low and waits
@@ -81,9 +92,10 @@ testbench, and synthesis figures are recorded in ``runs/``.
        pending core accesses with PSLVERR. The core answers a request still
        high after its reset with an error and no table access. Specification,
        sections 7.2 and 7.3.
-     - Bench run core_reset, with that pulse during a table write and during
-       a counter read, and an APB access in the first cycle after each reset.
-       Not yet covered.
+     - Bench run core_reset, pass, with that pulse during a table write and
+       during a counter read, each ending with PSLVERR, and an APB access in
+       the first cycle after each reset.
+     - closed
    * - R6
      - A: patterns "abab" (bank 0) and "baba" (bank 1) on a stream
        "abab...". Each beat gives two hits, so one record a cycle halves the
@@ -93,10 +105,12 @@ testbench, and synthesis figures are recorded in ``runs/``.
      - high
      - Two hits to a record with position steps. The XOR trees take one
        stage, which gives the watermark its stage. The ingress limits the
-       records waiting in the merge. Above two hits a beat the hit stream sets the rate, as the
-       Eunice-PME Interface states. Specification, sections 6.1 and 9.1.
-     - Bench run rate for case A (at least 1,980 bytes per kcycle) and bench
-       run latency for case B (every hit within 16 cycles). Not yet covered.
+       records waiting in the merge (BACKLOG_LIMIT = 12). Above two hits a
+       beat the hit stream sets the rate, as the Eunice-PME Interface states.
+       Specification, sections 6.1, 9.1 and 9.6.
+     - Case A: bench run rate, 2,000 bytes per kcycle, pass. Case B: bench
+       run latency, four hits at one byte taken within 15 cycles, pass.
+     - closed
    * - R7
      - Pattern "01 00 00 00 00" can only key on "00 00 00 00". In a run of
        1,000 zero bytes both offsets of group 0 read one row of one bank every
@@ -105,8 +119,9 @@ testbench, and synthesis figures are recorded in ``runs/``.
      - Candidates of both offsets with one index in a beat share one queue
        entry with a two-bit offset mask, and the lane compares both
        alignments. Specification, section 3.4.
-     - Bench run rate, which needs that run at 1,980 bytes per kcycle or more
-       with no false hit. Not yet covered.
+     - Bench run rate, pass, 2,000 bytes per kcycle through a run of 1,500
+       zero bytes with no false hit.
+     - closed
    * - R8
      - "passwd" and "/passwd" are shorter than 8 bytes, so only group 0 can
        take them, and both key on "sswd". A key word holds one index, so one
@@ -117,29 +132,62 @@ testbench, and synthesis figures are recorded in ``runs/``.
        loadability rule. The builder moves patterns between groups and
        otherwise rejects the set, naming the pattern. The Eunice-PME
        Interface, section 7.4, states the limit.
-     - ``tests/test_model.py``, in which the builder rejects that pair by
-       name, and bench run workload, in which a full set of 1,024 loadable
-       patterns loads and matches. Neither is covered yet.
+     - ``tests/test_model.py``, pass, in which the builder rejects that pair
+       by name. Bench run workload, pass, in which a full set of 1,024
+       loadable patterns loads and matches.
+     - closed
    * - R9
      - Three groups give 768 key slots for 1,024 patterns. Five groups give
        10 candidates a beat, and all on one bank take 10 cycles, 200 bytes
        per kcycle against the floor of 250.
      - medium
      - KEY_GROUPS stays 4, and the cell estimate is corrected from the first
-       synthesis. Specification, section 2.
-     - The first synthesis's cell count, recorded in ``runs/`` with this
-       reasoning. Not yet covered.
+       synthesis. Specification, sections 2 and 9.9.
+     - First synthesis with KEY_GROUPS = 4: 57,241 cells, within the limit
+       of 100,000.
+     - closed
    * - R10
      - 1,632 SRAM inputs need hold buffers, scan shift about 3,100, every
        switching port one (1,230), and the pass-through ranks about 250 um of
        repeated wire, at least 6,700 cells before setup repair against 6,000
        planned. The flop column also adds to 11,440, not 11,140.
      - medium
-     - About 55,000 cells after routing and 11,500 flops are planned. Macro
-       halos leave room for five hold buffers an input. The ECO's 3% of
-       instances is counted on the routed design. Specification, section 9.8.
-     - The cell, flop and buffer counts of the first synthesis, and again
-       after placement and routing, recorded in ``runs/``. Not yet covered.
+     - About 55,000 cells after routing and 11,440 flops were planned, now
+       about 65,000 cells from the first synthesis. Macro halos leave room
+       for five hold buffers an input. The ECO's 3% of instances is counted
+       on the routed design. Specification, section 9.9.
+     - First synthesis: 57,241 cells, 15,946 flops and 335 clock gates,
+       before any hold, port or clock buffer. The counts after placement and
+       routing are not yet made.
+     - open until routed
+   * - R11
+     - Eight hits in one beat (patterns of 16 'Z' bytes in all four groups
+       and banks, a run of 17 'Z') whose first hit has a step above 31 need
+       five records, and the last is taken 17 cycles after the beat. Where
+       more than two hits a beat arrive for several beats (patterns of 7, 11,
+       15 and 16 'Z' bytes in a longer run of 'Z'), the hit stream of two
+       hits a record and one record a cycle sets the rate, and the ingress
+       cannot see the hits of beats in flight.
+     - medium
+     - None yet. The limit of 16 holds where no more than two hits a beat
+       arrive, and the miss stays listed with its figure. Specification,
+       section 9.1.
+     - Bench run latency: hit_latency_cycles 20 on the 'Z' ramp, a miss.
+       Eight hits in one beat take 16 cycles with a short first step (segment
+       2 of the latency case) and 17 with a long one (a variant of it).
+     - open
+   * - R12
+     - Back-to-back packets of one beat (1 or 2 bytes) without hits. Each
+       holds an end-of-packet entry from its acceptance to its release, and
+       the end-of-packet accept rule admits at most 8 tlast beats in 14
+       edges, so the stream runs at 57% of the full rate (about 1,140 bytes
+       per kcycle for two-byte packets) instead of 2 bytes a cycle.
+     - low
+     - None yet. Packets of two beats or more run at the full rate. An
+       end-of-packet FIFO of 14 entries would carry one-beat packets at the
+       full rate. Specification, section 9.5.
+     - Derived only, no bench run measures it.
+     - open
 
 2 Found sound
 =============
@@ -150,4 +198,5 @@ the pin counts on each edge, the table encodings in 21 and 32 bits, the
 single-hit latency and the pass-through's two ranks, the floor of exactly 250
 bytes per kcycle with every lookup on one bank, 24 chains of at most 550 flops,
 and about 1.4 W/mm² with a static drop under 3% for bump feed points on a
-50 um pitch.
+50 um pitch. The die and the chain count have since been fixed from the first
+synthesis, at 268.2 x 167.7 um and 30 chains.

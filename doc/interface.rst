@@ -29,8 +29,8 @@ Port               Dir  Width  Clock      Edge   External delay
 ``presetn``        in   1                 north  asynchronous
 ``test_mode``      in   1                 south  static (0 in func)
 ``scan_en``        in   1                 south  static (0 in func), 30% in shift
-``scan_in``        in   24     clk, pclk  south  30% of the period
-``scan_out``       out  24     clk, pclk  south  30% of the period
+``scan_in``        in   30     clk, pclk  south  30% of the period
+``scan_out``       out  30     clk, pclk  south  30% of the period
 ``s_axis_tdata``   in   16     clk        south  450 ps
 ``s_axis_tkeep``   in   2      clk        south  450 ps
 ``s_axis_tlast``   in   1      clk        south  450 ps
@@ -54,9 +54,9 @@ Port               Dir  Width  Clock      Edge   External delay
 ``apb_pslverr``    out  1      pclk       north  4.0 ns
 =================  ===  =====  =========  =====  ================================
 
-The chain count, and so the width of ``scan_in`` and ``scan_out``, is fixed at
-the first synthesis. Of the 24 chains planned, chains 0 to 22 are on clk and
-chain 23 on pclk. In shift mode (test_mode and scan_en 1, both clocks at
+There are 30 scan chains, fixed from the flop count of the first synthesis.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 28 are on clk
+and chain 29 on pclk. In shift mode (test_mode and scan_en 1, both clocks at
 100 MHz) each port has an external delay of 30% of its clock's period.
 
 3 Packet stream
@@ -312,23 +312,27 @@ taken effect (section 10).
 Latency is counted in clk cycles from the edge that accepts a beat
 (s_axis_tvalid and s_axis_tready high) to the edge that transfers a record
 (m_axis_tvalid and m_axis_tready high). Counted this way the pass-through bus
-takes exactly 2 cycles. The hit latencies below are planned, with m_axis_tready
-high, no bank contention and no records of earlier beats waiting.
+takes exactly 2 cycles. The limit for a hit is 16 cycles without bank
+contention.
 
-=============================================  =======  =====
-Record                                         Planned  Limit
-=============================================  =======  =====
-first record of a beat                         14       16
-second record (four hits at one byte)          15       16
-third record (hits at both bytes)              16       16
-fourth record (seven or eight hits a beat)     17       16
-=============================================  =======  =====
+With m_axis_tready high, no bank contention and no record of an earlier beat
+waiting, the k-th record of a beat is transferred 12 + k cycles after the beat.
+A beat with h hits needs h / 2 records, rounded up, and one more when h is even
+and its first hit has a step above 31, because that hit then goes alone. The
+end-of-packet record of a beat without hits is transferred after 13 cycles,
+and that of a beat with hits right after its last hit record.
 
-The fourth record occurs only when patterns made of one repeated byte value
-are loaded in several groups and the stream holds a run of that value. Its
-limit is not yet settled (Eunice-PME Specification, section 9.1). An
-end-of-packet record follows the last hit record of its beat, or, when that
-beat has no hit, leaves once the beat's candidates have been verified.
+The limit holds wherever no more than two hits a beat arrive, and four hits at
+one byte take at most 15 cycles. It is not met in two cases, which are open
+(Eunice-PME Specification, section 9.1):
+
+- Eight hits in one beat whose first hit has a step above 31 need five
+  records, and the last is transferred after 17 cycles. Eight hits in one beat
+  occur only when patterns made of one repeated byte value are loaded in all
+  four groups and the stream holds a run of that value.
+- When more than two hits a beat arrive for several beats, the hit stream sets
+  the rate at one record a cycle, records wait behind those of earlier beats,
+  and hit latency grows with the records waiting.
 
 With m_axis_tready high the engine accepts one beat a cycle, 2,000 bytes per
 kcycle, as long as all of the following hold on average:
@@ -336,17 +340,16 @@ kcycle, as long as all of the following hold on average:
 - no bank receives more than one candidate a beat,
 - the hits of a beat and its packet's end-of-packet record need at most one
   record a beat, which is two hits a beat with short steps,
-- packets are three beats (5 bytes) or longer.
+- packets are two beats (3 bytes) or longer.
 
 Otherwise the slowest of these sets the rate. A beat takes as many cycles as
 the largest number of candidates for one bank, so the floor, with all eight
 lookups of every beat on one bank, is 250 bytes per kcycle. Above two hits a
-beat the hit stream sets the rate, at one record a cycle, and hit latency grows
-with the records waiting. Back-to-back packets of two beats run at about 85%
-of the full rate, and of one beat at about 40%, because each packet holds an
-end-of-packet entry from its acceptance to its release. The measured figures
-are recorded with the bench runs named in the Eunice-PME Specification,
-section 9.10.
+beat the hit stream sets the rate, at one record a cycle. Back-to-back packets
+of one beat run at 8 beats in 14 cycles, 57% of the full rate, because each
+holds an end-of-packet entry from its acceptance to its release. The measured
+figures are recorded with the runs named in the Eunice-PME Specification,
+section 9.11.
 
 9 Resets
 ========
@@ -424,7 +427,7 @@ below, or the order is stated to be free.
    * - m_axis backpressure and end-of-packet records
      - End-of-packet records wait like hit records, in order and never
        dropped. The ingress stops when the end-of-packet FIFO of eight
-       entries has no room for the beats in flight, and 127 beats after the
+       entries has no room for the beats in flight, and 126 beats after the
        oldest waiting record.
    * - Core reset and m_axis backpressure
      - A record on offer is withdrawn and lost.

@@ -10,8 +10,7 @@ It scans a packet stream of 2 bytes a cycle for up to 1,024 patterns of 4 to
 32 bytes and reports every match, in stream order, on a 32-bit hit stream. A
 520-bit bus from the parser to the flow engine crosses the block with a fixed
 latency of two cycles. The block is one flat level, ``pme``, with top module
-``pme_top``, 20 SRAM macros and about 55,000 standard cells planned after
-routing.
+``pme_top`` and 20 SRAM macros. Its first synthesis gave 57,241 cells.
 
 A match is found in two steps. Hashing proposes at most one candidate for each
 end byte and key length, and a verify lane compares that candidate byte by byte
@@ -21,9 +20,9 @@ hashed on their last 4, 8, 12 or 16 bytes. This is the length-grouped split of
 FPGA-Based Security Systems" (sections IV and V). The window fan-out and the
 compare reduction are the pipelined trees of the same paper, section IV.F.
 
-The block is kept flat because 55,000 cells route in one run, no unit repeats
-at a size worth hardening, and the pass-through bus crosses the whole block
-anyway.
+The block is kept flat because the expected 65,000 cells route in one run, no
+unit repeats at a size worth hardening, and the pass-through bus crosses the
+whole block anyway.
 
 Ports, registers, the hit record and table access are specified in the
 Eunice-PME Interface.
@@ -47,8 +46,10 @@ Lookup            ``pme_lookup``                      8      displacement read, 
 Candidate queue   ``pme_cand_queue``                  8      16-entry FIFO for each lookup, in tag order
 Bank arbiter      ``pme_bank_arbiter``                4      oldest-first grant and steering in one cycle
 Verify lane       ``pme_verify_lane``                 4      pattern read, window slice, two comparators
-Merge             ``pme_merge``                       1      hit FIFOs, end-of-packet FIFO, watermark,
-                                                             release, record packing, AXI4-Stream master
+Watermark         ``pme_watermark``                   1      age order of the queue heads, oldest
+                                                             pending tag, queue room
+Merge             ``pme_merge``                       1      hit FIFOs, end-of-packet FIFO, release,
+                                                             record packing, AXI4-Stream master
 Pass-through      ``pme_passthrough``                 1      two register ranks of 520 bits
 Registers         ``pme_apb``, ``pme_regs``           1      APB slave on pclk, crossing, control, table
                                                              commands, counters
@@ -61,9 +62,8 @@ KEY_GROUPS is the sizing parameter, with key length L = 4(g + 1) bytes for
 g = 0 to KEY_GROUPS - 1. It stays 4 (R9). Three groups give 768 key slots for
 1,024 patterns. Five groups give 10 lookups a beat, and with all of them on one
 bank a beat takes 10 cycles, which is 200 bytes per kcycle against the floor of
-250. Four is the only count that meets both. If the first synthesis is far from
-the estimate of section 9.8, the estimate is corrected there and KEY_GROUPS is
-not changed.
+250. Four is the only count that meets both. The first synthesis was made with
+four groups, and its counts are recorded against that value in section 9.9.
 
 3 Data path
 ===========
@@ -86,8 +86,7 @@ starts a new one at pbeat 0.
 ------------
 
 The pipeline is listed below by clock edge, where edge 0 is the edge that
-accepts the beat. Edges 0 to 8 are as implemented in the front-end RTL, and
-edges 9 to 13 as the back end is designed.
+accepts the beat. The edges are those of the RTL.
 
 ====  ==========================================================  ==============
 Edge  Work                                                        Place
@@ -98,19 +97,22 @@ Edge  Work                                                        Place
 3     XOR trees registered                                        south
 4     displacement macro read (address is the bucket)             south
 5     slot correction, key macro read                             south
-6     key word registered                                         south
-7     candidate check, offset merge, candidate and end of packet  south
-8     candidate written into its queue                            middle
-9     grant and steering, pattern bank read                       middle, banks
-10    pattern row and window slice registered in the lane         lane channel
-11    compare under the length mask, hit written into its FIFO    lane, middle
-12    release of the beat past the watermark, ordering            middle
-13    packing into the m_axis register                            middle
+6     candidate check and offset merge from the key macro         south
+      output, candidate and end of packet registered
+7     candidate written into its queue, end of packet into its    middle
+      FIFO
+8     grant and steering (in cycle 7), pattern bank read          middle, banks
+9     pattern row and window slice registered in the lane         lane channel
+10    compare under the length mask, hit written into its FIFO    lane, middle
+11    release of the beat past the watermark                      middle
+12    packing into the m_axis register                            middle
+13    first record of the beat taken by m_axis                    north
 ====  ==========================================================  ==============
 
-Edges 1 to 8 do not stall, and all holding is done at the ingress (section 6.1).
+Edges 1 to 7 do not stall, and all holding is done at the ingress (section 6.1).
 The displacement word drives the key macro address in the cycle after its read,
-and the key word is registered at edge 6. A stage that can stall keeps a
+and the key word is checked in the cycle after the key read, both straight from
+the macro output, so neither word is registered. A stage that can stall keeps a
 registered copy of any macro output that it uses.
 
 3.3 Hash
@@ -182,12 +184,14 @@ pbeat             15     packet beat number
 ----------
 
 Lane k serves bank k. It registers the granted entry at the edge of the bank
-read (edge 9), and the pattern row with the window slice one edge later. The
+read (edge 8), and the pattern row with the window slice one edge later. The
 slice comes from its channel's history copy, one copy for lanes 0 and 1 and one
-for lanes 2 and 3. A copy is the live history one cycle later, so it lags the newest accepted
-beat by at most two beats. Copy byte 0 is the newest byte (byte 1 of the
-copy's newest beat). With d = copy tag - candidate tag (mod 256), byte k from
-the end of the pattern at offset o is copy byte 2d + 1 - o + k.
+for lanes 2 and 3. A copy is the live history one cycle later, so it lags the
+newest accepted beat by at most two beats. Copy byte 0 is the newest byte (byte
+1 of the copy's newest beat). With d = copy tag - candidate tag (mod 256), byte
+k from the end of the pattern at offset o is copy byte 2d + 1 - o + k. The
+slice is copy bytes 2d to 2d + 32, taken by a shifter in steps of two bytes for
+d from 0 to 15 (section 9.3).
 
 Two comparators test the offset 0 and offset 1 alignments, as the mask enables
 them, over pattern bytes 0 to length - 1. A hit carries the index, tag, pbeat
@@ -278,35 +282,44 @@ builder works as follows:
 ----------------
 
 s_axis_tready is decided one cycle ahead, registered, and ANDed with the core
-reset synchronizer's output. The decision counts the beat that may be accepted
-at the coming edge as accepted and as a tlast beat. A beat is accepted only
-when all of the following hold.
+reset synchronizer's output. A beat is accepted only when all of the following
+hold. The limits are the constants AGE_LIMIT, BACKLOG_LIMIT and WRAP_LIMIT of
+``pme_pkg``.
 
 ====  ================  =================================================================
 Rule  Name              Condition
 ====  ================  =================================================================
 1     enable            CTRL.ENABLE is 1 and the core is out of reset
-2     queue room        each candidate queue has free entries for each beat in
-                        stages 0 to 8, the beat at the coming edge and the admitted beat
-3     age (R1)          the admitted beat's tag is at most 15 beats after the oldest
-                        candidate still waiting for its window slice, counting beats
-                        not yet in the queues (section 9.3)
-4     end of packet     the end-of-packet FIFO has room for each tlast beat in stages 0
-      (R3)              to 8, the beat at the coming edge and the admitted beat
-5     merge backlog     at most 12 items wait in the merge (hit FIFO entries,
-      (R6)              end-of-packet entries, records in the output stage)
-6     tag span (R3)     the admitted beat's tag is at most 127 beats after the oldest
-                        unreleased hit or end-of-packet entry and after W
+2     queue room        each candidate queue has a free entry for each beat in stages
+                        0 to 7, the beat at the coming edge and the admitted beat
+3     age (R1)          the admitted beat's tag is at most AGE_LIMIT = 15 beats after
+                        the oldest pending candidate, which is the oldest queue head
+                        or, when older, the oldest beat not yet in the queues
+                        (section 9.3)
+4     end of packet     the end-of-packet FIFO has a free entry for each tlast beat in
+      (R3)              stages 0 to 7, the beat at the coming edge and the admitted
+                        beat (section 9.5)
+5     merge backlog     at most BACKLOG_LIMIT = 12 items wait in the merge
+      (R6)              (section 9.6)
+6     tag span (R3)     the admitted beat's tag is at most WRAP_LIMIT = 126 beats
+                        after the oldest unreleased hit or end-of-packet entry and
+                        after W (section 9.7)
 ====  ================  =================================================================
 
-The back end's status is registered, so a decision made in the cycle after
-edge E, for a beat at edge E + 2, sees the state after edge E - 1. The ingress
-therefore counts every beat accepted from edge E - 8 on as not yet in that
-state. Under rule 5 the merge holds at most 12 records' worth, which it clears
-with m_axis_tready high before a newly admitted beat's hits reach the hit FIFOs
-at edge 11. So the ingress gives way, not the hit latency or the ordering, when
-the banks or the hit stream are the bottleneck. The rules only stop the
-ingress, and nothing in the back end waits on the ingress.
+The back end's status is registered. A decision made in the cycle after edge E
+is loaded into the ready register at edge E + 1 and admits a beat at edge
+E + 2. It sees the queues and the end-of-packet FIFO as they were after edge
+E - 1, and the merge backlog after edge E - 2. The beats accepted at edges
+E - 7 to E, which are in stages 0 to 7, have not yet written their candidates
+and end-of-packet entries into that state, so rules 2 and 4 count them. The
+decision is made before the beat at the coming edge and the admitted beat are
+seen, so both count as tlast beats.
+
+The rules only stop the ingress, and nothing in the back end waits on the
+ingress. When the banks are the bottleneck, the ingress gives way and the hit
+latency and ordering are kept. When the hit stream is the bottleneck, rule 5
+limits the records waiting in the merge, but it cannot see the hits of beats
+already in flight, and hit latency grows (section 9.1).
 
 6.2 Queues and bank grant
 -------------------------
@@ -316,18 +329,22 @@ and written in tag order. Each bank has an arbiter that grants, in one cycle,
 the oldest of the queue heads that target its bank and whose lookup's hit FIFO
 has a free entry, counting grants in flight. Equal tags go to the lower lookup
 number. The grant drives the bank's row address through the steering
-multiplexer in the same cycle (edge 9). Each queue leaves in order and all
-lanes have the same latency, so each hit FIFO receives its hits in tag order.
+multiplexer in the same cycle, so a candidate written at edge 7 can be granted
+in cycle 7 and read at edge 8. Each queue leaves in order and all lanes have
+the same latency, so each hit FIFO receives its hits in tag order.
 
 6.3 Watermark and release
 -------------------------
 
 The watermark W is a conservative bound, such that every candidate still
-pending (in stages 1 to 8, a queue, or a lane before its compare result) has a
-tag no older than W. It is the older of the front end's watermark and the
-back end's oldest pending candidate. It only moves forward, and it may be a
-few cycles stale, which delays a release but never misorders one. When nothing
-is pending it equals the next tag to be assigned.
+pending when the merge uses W has a tag no older than W. ``pme_watermark``
+forms it as the older of the front end's watermark, which covers the beats not
+yet in the queues, and the oldest queue head. Candidates in a lane are left
+out, because the merge uses W two edges after it is formed, when their hits
+are already in the hit FIFOs. W only moves forward, and it may be a few cycles
+stale, which delays a release but never misorders one. When nothing is pending
+it equals the next tag to be assigned. The same value is the oldest pending
+candidate of rule 3 in section 6.1.
 
 The release pointer R is the oldest tag that has a hit at a hit FIFO head or an
 entry at the end-of-packet FIFO head. The merge releases beat R only when R is
@@ -347,13 +364,12 @@ pending candidate c, with tag t. If c is in a lane, it leaves in fixed time. If
 c is at its queue head, the entries of its lookup's hit FIFO and the grants in
 flight to that FIFO came from the same queue ahead of c, so their tags are
 older than t, which W reaches within a few cycles. The merge can release all
-of them, so
-while m_axis_tready is high that FIFO drains and c becomes eligible. It is then
-the oldest eligible request at its bank, or ties with a candidate of the same
-beat, so a candidate with tag t is granted. W therefore advances, and with
-m_axis_tready high at least one candidate is verified in every cycle in which
-one is pending. The accept rules only hold back new beats, so they cannot
-close a cycle of waits.
+of them, so while m_axis_tready is high that FIFO drains and c becomes
+eligible. It is then the oldest eligible request at its bank, or ties with a
+candidate of the same beat, so a candidate with tag t is granted. W therefore
+advances, and with m_axis_tready high at least one candidate is verified in
+every cycle in which one is pending. The accept rules only hold back new beats,
+so they cannot close a cycle of waits.
 
 6.5 Packet boundaries
 ---------------------
@@ -472,9 +488,9 @@ enable is clocked through ``pme_clock_gate`` (ICGx1_ASAP7_75t_R), whose SE pin
 is scan_en, so all gates are open during shift.
 
 Each chain keeps to one clock domain and holds at most 550 flops, against the
-limit of 600. 24 chains are planned, chains 0 to 22 on clk and chain 23 on
-pclk. The count is fixed at the first synthesis from its flop count, as
-derived in section 9.8.
+limit of 600. The count was fixed from the flop count of the first synthesis
+(section 9.9). There are 30 chains, chains 0 to 28 on clk and chain 29 on pclk,
+and chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 8 Floorplan and clocking
 ========================
@@ -482,13 +498,15 @@ derived in section 9.8.
 8.1 Die
 -------
 
-The die is a rectangle of 1.6:1, long axis west to east. Its area A is the
-synthesized cell area plus the macro area at 52% utilization. The macros take
-8 x 61.7 + 8 x 351.1 + 4 x 2,793.0 = 14,475 um². So
-A = (A_cells + 14,475 um²) / 0.52, the width is sqrt(1.6 A) and the height is
-the width / 1.6. The planned 7,300 um² of cells give about 42,000 um², or
-260 x 162.5 um. The die is fixed from the first synthesis's cell area and is
-recorded with that run in ``runs/``.
+The die is a rectangle of 1.6:1, long axis west to east. The core holds the
+synthesized cells and the macros at 52% utilization, and a margin of four rows
+(1.08 um) on each side of the core is left for the pins. The macros take
+8 x 61.7 + 8 x 351.1 + 4 x 2,793.0 = 14,475 um². So the core area is
+(A_cells + 14,475 um²) / 0.52, and the die width W solves
+(W - 2.16) (W / 1.6 - 2.16) = core area, with the core rounded to whole sites
+and rows. The first synthesis and placement run
+(``runs/01_first_placement.rst``) fixed the die at 268.2 x 167.7 um, at 52.0%
+utilization.
 
 8.2 Placement
 -------------
@@ -519,8 +537,9 @@ The south band holds the ingress and the history at the middle, above the
 packet stream pins. The offset 0 lookups are to the west and the offset 1
 lookups to the east, each hasher beside its displacement and key macros, with
 the macro pins facing the hashers (MY in the west half, R0 in the east half).
-Candidates travel north to the queues in their own registered stage, and the
-two lane history copies travel north to the two lane channels.
+Candidates are registered beside the key macros at edge 6 and travel north to
+the queues in the next cycle, and the two lane history copies travel north to
+the two lane channels.
 
 The pass-through bus is kept out of the lane channels, where the bank outputs
 and the window shifters converge. Its pins stand on the west and east edges
@@ -552,7 +571,7 @@ that carry power only. Signals use M1 to M7. Over the SRAMs, whose supply pins
 are on M4, a macro grid on M5 connects them. The block is fed through its M9
 straps, and static IR drop is analysed with feed points where the chip's bumps
 land, each rail on a 50 um pitch, not at each strap. The limit is 3% per
-rail, with the macro powers of section 9.9.
+rail, with the macro powers of section 9.10.
 
 8.5 Clock distribution
 ----------------------
@@ -570,31 +589,46 @@ banks and the lanes that register their outputs are clocked together.
 Latency is counted from the edge that accepts a beat to the edge at which
 m_axis takes the record, the same count that gives the pass-through its two
 cycles. The pipeline of section 3.2 loads a beat's first record into the
-m_axis register at edge 13, so it is taken at edge 14, and each further record
-of the beat one cycle later. The limit is 16 for every hit without bank
-contention. The cases are listed below for m_axis_tready high and no record of
-an earlier beat waiting.
+m_axis register at edge 12, and with m_axis_tready high the k-th record of the
+beat is taken at edge 12 + k. A record holds up to two hits of one beat, and
+the beat's first hit goes alone when its step is above 31 (a long first step).
+The limit is 16 for every hit without bank contention.
 
-======  =====================================  ===============  =====  ======
-Record  Needed by                              Register loaded  Taken  Margin
-======  =====================================  ===============  =====  ======
-first   every beat with a hit                  13               14     2
-second  four hits at one byte (R6, case B)     14               15     1
-third   hits at both bytes                     15               16     0
-fourth  seven or eight hits                    16               17     -1
-======  =====================================  ===============  =====  ======
+The cases below have m_axis_tready high, no bank contention and no record of an
+earlier beat waiting. The last column names the run that measured the edge,
+with the testbench on the RTL.
 
-A beat needs four records only when patterns made of one repeated byte value
-match at both of its bytes in three or more groups, or in two when its first
-hit has a long step. Its last record is then taken at edge 17, one cycle over
-the limit, although the first hit of each byte is still taken by edge 16. This
-case is not yet settled.
+=========================================  =======  =====  ================================
+Hits of one beat                           Records  Taken  Measured in
+=========================================  =======  =====  ================================
+one                                        1        13     bench run latency
+two at one byte, long first step           2        14     bench run latency
+four at one byte, short first step         2        14     not measured
+four at one byte, long first step (R6, B)  3        15     bench run latency
+eight, short first step                    4        16     bench run latency, segment 2
+eight, long first step                     5        17     a variant of segment 2
+=========================================  =======  =====  ================================
 
-The limit holds for a beat whose hits meet no waiting records of earlier beats.
-When the hits need more than one record a beat for several beats, the hit
-stream sets the rate, records wait, and latency grows. Rule 5 of section 6.1
-then holds back new beats, but it cannot see the hits of beats already in
-flight.
+Eight hits in one beat need patterns of one repeated byte value in all four
+groups, one in each bank, and a run of that value in the stream. Segment 2 of
+the latency case has four patterns of 16 'Z' bytes and runs of exactly 17 'Z'
+bytes, so no earlier beat of a run has a hit and the eight-hit beat meets no
+waiting records. Its variant puts the previous hit more than 31 bytes
+back, which gives the beat a long first step.
+
+The limit holds wherever no more than two hits a beat arrive. It is not met in
+the following two cases, which remain open (design review R11):
+
+- Eight hits in one beat with a long first step need five records, and the
+  fifth is taken at edge 17.
+- When more than two hits a beat arrive for several beats, the hit stream sets
+  the rate, because a record holds two hits and one record leaves each cycle.
+  Records then wait behind those of earlier beats. Rule 5 of section 6.1
+  cannot hold the stream back in time, because the ingress cannot see the hits
+  of beats already in flight when it accepts a beat. The latency run has this
+  case in its 'Z' ramp (patterns of 7, 11, 15 and 16 'Z' bytes in a longer run
+  of 'Z', with 15 hits in the five beats ahead of an eight-hit beat), where a
+  hit is taken 20 cycles after its beat.
 
 9.2 Throughput floor
 --------------------
@@ -606,9 +640,10 @@ cycle, which is 250 bytes per kcycle. That is exactly the required floor of one
 eighth, with no margin, so it is measured in steady state. The offset merge
 cannot lower this figure, because it only joins equal indices.
 
-The ingress rules add no bubble at the floor. Rule 2 lets about 5 beats wait
-in a queue and rule 3 about 7, which is at least 40 cycles of bank work at the
-floor, far more than the 9 cycles from acceptance to the first grant.
+The ingress rules add no bubble at the floor. Rules 2 and 3 stop the ingress
+only while the candidates of at least 6 beats wait in the queues, which is at
+least 48 cycles of bank work at the floor, far more than the 8 cycles from
+acceptance to the first bank read.
 
 9.3 Age limit
 -------------
@@ -630,54 +665,81 @@ d   Offset 0, copy byte 2d + 32   Offset 1, copy byte 2d + 31   Inside
 17  66                            65                            neither
 ==  ============================  ============================  =============
 
-So d must be at most 15. The copy lags the newest accepted beat, so d is at
-most the distance from b to the newest accepted beat, and rule 3 of section 6.1
-keeps that distance at 15 or less while b has not taken its slice. A candidate
-is written into its queue at edge 8, when up to 8 beats have been accepted
-after its own, so it may wait for at most 7 further beats. An eighth could put
-byte 2b - 31 outside the copy (R1). The lane asserts d <= 15 for every
-candidate.
+So d must be at most 15, and the lane's slice shifter covers d = 0 to 15. The
+copy lags the newest accepted beat, so d is at most the distance from b to the
+newest accepted beat. Rule 3 of section 6.1 keeps that distance at AGE_LIMIT =
+15 or less until b's candidate has been granted, and the oldest pending tag
+that it uses includes the beats not yet in the queues. A candidate is written
+into its queue at edge 7, when up to 7 beats have been accepted after its own,
+so it may wait for at most 8 further beats. A ninth could put byte 2b - 31
+outside the copy (R1), so 15 is the largest limit that keeps every slice
+inside. The lane asserts d <= 15 for every candidate.
 
 9.4 Queue depth
 ---------------
 
-Rule 2 needs up to 11 free entries, for the 9 beats in stages 0 to 8 that the
+Rule 2 needs up to 10 free entries, for the 8 beats in stages 0 to 7 that the
 registered status may not show, the beat at the coming edge and the admitted
 beat, since each beat writes at most one entry into each queue. A depth of 16
-leaves 5 entries waiting for the bank, which is 40 cycles of work at the floor.
-The age limit allows at most 16 beats from the oldest unread candidate to the
-newest, so a queue of 16 cannot overflow even if rule 2 were wrong.
+leaves 6 entries waiting for the bank, which is 48 cycles of work at the floor.
+The age limit allows at most 16 beats from the oldest pending candidate to the
+newest, so a queue of 16 cannot overflow even if rule 2 were wrong. The queue
+asserts that it is never written while full.
 
 9.5 Hit and end-of-packet FIFOs
 -------------------------------
 
 Each lookup's hit FIFO has 8 entries of 35 bits (tag, pbeat, index, hit mask).
-An entry is reserved at the grant (edge 9), written at edge 11 and freed when
-its beat is released at edge 12. At one hit a beat from every lookup, with no
-contention, 3 or 4 entries are in use, and 8 leave room for a credit count that
-is a cycle stale. Under contention a full FIFO holds back only its own
+An entry is reserved at the grant (cycle 7), written at edge 10 and freed when
+its beat is released at edge 11. At one hit a beat from every lookup, with no
+contention, about 3 entries are in use, and 8 leave room for a credit count
+that is a cycle stale. Under contention a full FIFO holds back only its own
 lookup's grants.
 
-The end-of-packet FIFO has 8 entries of 24 bits (tag, packet length). An
-entry is sent with the candidate bus at edge 7, written at edge 8 and freed at
-release, and the ingress sees it free about two cycles later. Each tlast beat
-therefore holds an entry for about 14 cycles from its acceptance, and rule 4
-keeps 2 more for the beats that may still come. The ingress can take about
-6 tlast beats in 14 cycles, so packets of three beats (5 bytes) or more run at
-the full rate, two-beat packets at about 85% of it and one-beat packets at
-about 40%.
+The end-of-packet FIFO has 8 entries of 24 bits (tag, packet length). For a
+tlast beat accepted at edge a, the entry is registered with the candidate bus
+at edge a + 6, written at a + 7 and freed at the release, which is edge a + 11
+when no records wait. A decision of rule 4 in the cycle after edge E, for a
+beat at E + 2, counts the entries held after edge E - 1, which belong to tlast
+beats accepted at edges E - 11 to E - 8, the tlast beats accepted at E - 7 to
+E, and the beats at E + 1 and E + 2 as tlast beats. Rule 4 therefore admits at
+most 8 tlast beats in any 14 consecutive edges, counting those two.
 
-9.6 Tag width
+Back-to-back packets of two beats (3 bytes) or more have at most 6 tlast beats
+in 12 edges, so they run at the full rate, with no margin at two beats.
+Back-to-back packets of one beat run at 8 beats in 14 cycles, 57% of the full
+rate, or about 1,140 bytes per kcycle for two-byte packets (R12). These rates
+are derived and have not been measured.
+
+9.6 Merge backlog
+-----------------
+
+Rule 5 counts items, which are hit FIFO entries, end-of-packet entries, hits
+and end-of-packet records in the beat queue between release and packing, and
+records in the output stage (the m_axis register and its skid entry). An item
+is about one record, since a mask 2'b11 entry is one item for two hits. The
+status loaded at edge E counts the items after edge E - 2, and the beat it
+admits is accepted at edge E + 2 or later, so that beat's hits reach the hit
+FIFOs at edge E + 12 or later. With m_axis_tready high the merge takes at least
+one item a cycle after one cycle of release and one of packing, so BACKLOG_LIMIT
+is the 14 cycles from E - 2 to E + 12 less those two, which is 12. The admitted
+beat's first record is then taken 13 cycles after the beat. Items that the
+beats already in flight add after edge E - 2 are not counted (section 9.1).
+
+9.7 Tag width
 -------------
 
-At the full rate the tags alive at one time span at most the 15 beats of the
+At the full rate the tags alive at one time span at most the 16 beats of the
 age limit plus about 4 beats from the oldest pending beat's slice to its
-release, about 20 beats. The mod-256 compare is valid for spans up to 127, and
-rule 6 keeps the span within that, so no held hit or record can be overtaken by
-a wrap (R3). Six bits would carry the full rate. Eight let the ingress keep
-taking beats for up to 127 beats while m_axis holds a record.
+release, about 20 beats. The merge orders its heads and W by 8-bit
+differences, which is valid while every live tag is within 127 of the oldest
+unreleased one. W can be one above the newest accepted tag when nothing is
+pending, so rule 6 keeps the newest accepted tag within WRAP_LIMIT = 126 of the
+oldest unreleased entry, not 127. No held hit or record can then be overtaken
+by a wrap (R3). Six bits would carry the full rate. Eight let the ingress keep
+taking beats for up to 126 beats while m_axis holds a record.
 
-9.7 Timing budget
+9.8 Timing budget
 -----------------
 
 The critical paths at SS, 0.63 V, 100 C have 970 ps after the setup
@@ -697,71 +759,86 @@ window fan-out              a registered key copy for each group, shared by both
                             copy for each lane channel feeds its shifters
 displacement to key macro   240 ps clock-to-output, a 16:1 fingerprint bit select, an 8-bit XOR
                             and the key macro's setup, about 0.6 ns
+key macro to candidate      240 ps clock-to-output, the 16-bit fingerprint compare, the length
+                            check and the 10-bit index compare of the offset merge, into the
+                            candidate register beside the macro
 port to register            the 450 ps and 550 ps inputs meet a register beside their pins
 pass-through ranks          about 250 um apart, buffered, about 0.35 ns
 ==========================  ==================================================================
 
-9.8 Cells, flops and scan chains
+9.9 Cells, flops and scan chains
 --------------------------------
 
-The estimate below is checked at the first synthesis and again after routing
-(R10). The third column counts the flops at the entry widths now in the RTL and
-in sections 3.4 and 9.5, which the first estimate predates.
+The first synthesis and placement run (``runs/01_first_placement.rst``)
+synthesized the RTL with ORFS at the SS corner with LVT and RVT cells, with
+KEY_GROUPS = 4. Its counts are listed below against the plan.
 
-====================================  ===========  ===============  ===========
-Unit                                  Flops,       Flops, RTL       Cells,
-                                      estimate     widths           estimate
-====================================  ===========  ===============  ===========
-Pass-through                          1,040        1,040            1,500
-Ingress, history, fan-out copies      1,900        1,900            3,500
-Hashers                               500          500              11,000
-Lookups, queues, arbiters             3,700        5,750            9,500
-Verify lanes (two comparators each)   2,200        2,200            16,000
-Merge (hit and end-of-packet FIFOs)   1,300        2,550            3,500
-Registers, crossings, counters        800          800              3,000
-Hold, port and clock buffers,                                       7,000
-repeaters
-Total                                 11,440       14,740           55,000
-====================================  ===========  ===============  ===========
+==========================  ====================  ===============
+Figure                      Plan                  First synthesis
+==========================  ====================  ===============
+cells                       55,000 after routing  57,241
+area with the macros                              22,372 um²
+area of the macros          14,475 um²            14,475 um²
+area of the cells           7,300 um²             7,897 um²
+flops                       11,440                15,946
+reset synchronizer flops    6                     6
+clock gates                                       335
+scan chains                 24                    30
+==========================  ====================  ===============
 
-The queues hold 8 x 16 x 40 = 5,120 flops, where the estimate counted 24-bit
-entries, and the hit FIFOs hold 8 x 8 x 35 = 2,240. The buffer row allows 1,632
-SRAM input hold buffers, about 3,100 scan shift hold buffers and 1,230 port
-buffers.
+The flop count is higher than planned mainly because of the entry widths. A
+candidate queue entry is 40 bits, because the packet beat number travels with
+each candidate, where the plan counted 24, so the eight queues of 16 entries
+hold 5,120 flops. The eight hit FIFOs hold 8 entries of 35 bits each, 2,240
+flops.
+
+The synthesized cell count has no hold, port or clock buffers yet. The plan
+put these at about 7,000 cells (1,632 SRAM input hold buffers, about 3,100 scan
+shift hold buffers, 1,230 port buffers and the pass-through repeaters). The
+scan shift hold buffers grow with the flops to about 4,300, so about 65,000
+cells are now expected after routing, against the limit of 100,000. This is an
+estimate until the routed counts are made (R10).
 
 The chain count is ceil(clk flops / 550) + ceil(pclk flops / 550). The pclk
-domain holds about 330 flops (TBL_DATA and the APB side), so one chain. The
-estimated 11,440 flops give 21 clk chains and fit the planned 24. At 14,740 flops
-the clk domain needs 27 chains at 550, and 25 even at the limit of 600, more
-than the 23 clk chains planned. The first synthesis fixes the count
-and the width of ``scan_in`` and ``scan_out``.
+domain holds about 330 flops (TBL_DATA and the APB side), so one chain. The clk
+domain holds about 15,600, and 28 chains of 550 hold only 15,400, so it needs
+29. There are therefore 30 chains, with ports ``scan_in[29:0]`` and
+``scan_out[29:0]``. The 29 clk chains hold up to 15,950 flops, so the clk
+domain can grow by about 300 flops before another chain is needed.
 
-9.9 Power
----------
+9.10 Power
+----------
 
 The macros take 27.2 mW (4.0 mW for each bank, 1.0 mW for each key table and
 0.4 mW for each displacement table). With about 30 mW of logic the block draws
-about 57 mW on 0.042 mm², about 1.4 W/mm², within a static drop of 3% per rail
-with bump feed points on a 50 um pitch. The logic figure is replaced by the
-power analysis of the workload run's activity.
+about 57 mW on the die of 0.045 mm², about 1.3 W/mm², within a static drop of
+3% per rail with bump feed points on a 50 um pitch. The logic figure is
+replaced by the power analysis of the workload run's activity.
 
-9.10 Measured figures
+9.11 Measured figures
 ---------------------
 
-The figures below come from the runs named, and are filled in from their run
-records in ``runs/``.
+The bench figures below come from the testbench on the RTL, in the bench check
+of ``signoff run --only lock,design,bench`` at commit 8244a43, and the sizes
+from the first synthesis and placement run (``runs/01_first_placement.rst``).
+Segment 2 of the latency case was added after that commit, and the same
+testbench measures 16 cycles in it.
 
-=============================  ==========  ==============  ==================
-Figure                         Limit       Planned         Run
-=============================  ==========  ==============  ==================
-bytes per kcycle               >= 1,980    2,000           bench run workload
-floor bytes per kcycle         >= 250      250             bench run floor
-hit latency (cycles)           <= 16       14, 15          bench run latency
-pass-through latency (cycles)  2           2               bench run latency
-R6 case A and R7 rate          >= 1,980    2,000           bench run rate
-cells                          100,000     55,000          first synthesis
-flops, buffers                             section 9.8     first synthesis
-die                            1.6:1, 52%  260 x 162.5 um  first synthesis
-=============================  ==========  ==============  ==================
+=============================  ==========  =================  ======================
+Figure                         Limit       Measured           Run
+=============================  ==========  =================  ======================
+bytes per kcycle               >= 1,980    1,997              bench run workload
+floor bytes per kcycle         >= 250      250                bench run floor
+hit latency (cycles)           <= 16       20, a miss         bench run latency
+pass-through latency (cycles)  2           2                  bench run latency
+R6 case A and R7 rate          >= 1,980    2,000 and 2,000    bench run rate
+cells                          100,000     57,241             first synthesis
+flops                                      15,946             first synthesis
+die                            1.6:1, 52%  268.2 x 167.7 um,  first synthesis and
+                                           52.0%              placement run
+=============================  ==========  =================  ======================
 
-None of these runs has been made yet.
+Every bench run passes its record and port checks. The latency run reports
+hit_latency_cycles 20 on the 'Z' ramp of section 9.1, a miss against the limit
+of 16 that stays listed with its figure. Power and the counts after routing
+have not been measured yet.

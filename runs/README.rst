@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+Each implementation run that decided something is recorded here, failed
+ones too. The table gives the stage each run reached and its main figures.
+Timing is at the SS corner (0.63 V, 100 C) with 5% derates on cells and nets,
+10% on the macros and 30 ps of setup uncertainty, from the flow's own
+estimate of the wires until a run is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `01 <01_first_placement.rst>`_
+     - a6ea726
+     - detailed placement
+     - +3.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 10,510
