@@ -493,6 +493,44 @@ def case_latency():
     case.info.append(("hit bytes (byte_index, offset, hits)", planted))
     case.info.append(("four-hit byte indices", [b for b, _, n in planted if n == 4]))
     case.info.append(("eight-hit beats end at byte indices", [b for b, _, n in planted if n == 8]))
+
+    # Isolated eight-hit beat: four patterns of exactly 16 Z, one a group,
+    # so a run of exactly 17 Z has hits in its last beat only. The nested
+    # pattern ends 28 or 29 bytes earlier, which gives the beat's first hit a
+    # short step and the beat four records.
+    isolated = {0: longest[-4:], 256: longest[-8:], 512: longest[-12:], 768: longest}
+    isolated.update({index: b"Z" * 16 for index in (1, 257, 513, 769)})
+    second_tables = build_tables(isolated)
+    check(sorted(second_tables.groups[i] for i in (1, 257, 513, 769)) == [0, 1, 2, 3], "isolated Z groups")
+    reload = load_sequence(second_tables.image)
+    packets = []
+    plan = []
+    for number in range(6):
+        packet = filler(rng, 400)
+        ends = [(70 + (number & 1), longest), (340 + ((number >> 1) & 1), longest), (369, b"Z" * 17)]
+        for end, pattern in ends:
+            plant(packet, pattern, end)
+        packets.append(bytes(packet))
+        plan.append(ends)
+    second = case.segment(reload, packets_to_beats(packets), image_from_writes(reload))
+    case.files["patterns2.txt"] = pattern_listing(second_tables)
+
+    for entries in second.result.candidates:
+        banks = [index >> 8 for _, index, _ in entries]
+        check(len(banks) == len(set(banks)), "latency segment 2 beat with two queue entries for one bank")
+    eight = []
+    base = 0
+    for packet, ends in zip(packets, plan):
+        run_end = base + ends[2][0]
+        beat = beat_of_byte(second.beats, run_end)
+        beat_hits = hits_at(second.result, run_end - 1) + hits_at(second.result, run_end)
+        check(len(beat_hits) == 8 and beat_hits[0].step <= 31, "isolated eight-hit beat")
+        check(sum(1 for _, _, mask in second.result.candidates[beat] if mask == 3) == 4, "isolated beat entries")
+        earlier = [hit for hit in second.result.hits if base + ends[1][0] < hit.byte_index < run_end - 1]
+        check(not earlier, "hits between the nested pattern and the eight-hit beat")
+        eight.append(run_end)
+        base += len(packet)
+    case.info.append(("segment 2 isolated eight-hit beats end at byte indices", eight))
     return case
 
 
@@ -545,6 +583,33 @@ def case_order():
         second_ends += [(2 * beat, 0, 1), (2 * beat + 1, 1, 2), (2 * beat + 1, 0, 3)]
     patterns.update(region_patterns(second, second_ends, next_index, intended))
 
+    # Late lookup (0,0): in the beat before a pair of nested hits (bank 0 at
+    # (0,0), bank 1 at (1,0)), 2 to 4 offset-1 candidates on bank 0 fail their
+    # compare, so the bank-1 hit is verified first and the bank-0 hit of the
+    # same byte arrives one to three cycles after it.
+    late_rng = random.Random(7006)
+    delayed = []
+    for contenders in (2, 3, 4):
+        region = filler(late_rng, 40, UPPER)
+        end = 32
+        near = {}
+        for group in range(contenders):
+            length = key_length(group)
+            index = next_index[0]
+            next_index[0] += 1
+            near[index] = b"#" + bytes(region[end - length:end])
+            intended[index] = group
+        index_near = next_index[0]
+        next_index[0] += 1
+        near[index_near] = bytes(region[end - 3:end + 1])
+        intended[index_near] = 0
+        index_far = 256 + next_index[1]
+        next_index[1] += 1
+        near[index_far] = bytes(region[end - 7:end + 1])
+        intended[index_far] = 1
+        patterns.update(near)
+        delayed.append((region, end, contenders, index_near, index_far))
+
     tables = build_tables(patterns)
     check(all(tables.groups[index] == group for index, group in intended.items()), "order groups")
     case.tables = tables
@@ -558,7 +623,26 @@ def case_order():
         if number != 0:
             packet[120:184] = second
         packets.append(bytes(packet))
+    late_start = 60
+    for region, end, _, _, _ in delayed:
+        packet = filler(late_rng, 120)
+        packet[late_start:late_start + len(region)] = region
+        packets.append(bytes(packet))
     segment = case.segment(writes, packets_to_beats(packets), image_from_writes(writes))
+
+    starts = [0]
+    for packet in packets:
+        starts.append(starts[-1] + (len(packet) + 1) // 2)
+    for number, (_, end, contenders, index_near, index_far) in enumerate(delayed):
+        beat = starts[4 + number] + (late_start + end) // 2
+        before = segment.result.candidates[beat - 1]
+        check(sorted(lookup for lookup, _, _ in before) == [2 * g + 1 for g in range(contenders)]
+              and all(index >> 8 == 0 for _, index, _ in before), "order late beat contenders")
+        check(sorted(segment.result.candidates[beat]) == [(0, index_near, 1), (2, index_far, 1)], "order late beat")
+        check(not segment.result.candidates[beat - 2] and not segment.result.candidates[beat + 1],
+              "order late beat neighbours")
+    case.info.append(("late (0,0) hit pairs end at byte indices",
+                      [2 * starts[4 + number] + late_start + end for number in range(len(delayed))]))
     case.info.append(("patterns", len(patterns)))
     return case
 
@@ -581,6 +665,14 @@ def case_age():
     end = len(prefix) + len(target) - 1
     check(end % 2 == 0, "age target must end at offset 0")
     check(len(segment.result.hits) == 2, "age hits")
+
+    # The bench pauses after beat 63 and counts on the 464 bank-0 candidates
+    # of beats 0 to 63, none of which hits, to keep bank 0 busy.
+    rows = sum(len(entries) for entries in segment.result.candidates[:64])
+    check(rows == 464 and all(index >> 8 == 0 for entries in segment.result.candidates[:64] for _, index, _ in entries),
+          "age busy rows %d" % rows)
+    check(not [hit for hit in segment.result.hits if hit.byte_index < 128], "age hit before the pause")
+    case.info.append(("bank-0 candidates of beats 0 to 63", rows))
     case.info.append(("target end (packet, position, byte_index, beat)",
                       [(k, end, sum(map(len, packets[:k])) + end, beat_of_byte(segment.beats, sum(map(len, packets[:k])) + end))
                        for k in range(3)]))
@@ -637,6 +729,22 @@ def case_stall():
     mixed = traffic(rng, list(patterns.values()), 60, 1, 300, 0.7)
     case.segment([], packets_to_beats(mixed), image)
     check(all(len(s.result.hits) == 0 for s in case.segments[:1]), "stall quiet packets hit")
+
+    # Short packets whose hits come from lookup (0,1) before the last beat, so
+    # that behind a held m_axis each end-of-packet entry waits between a hit of
+    # its own packet and one of the next.
+    short = [index for index in patterns if tables.groups[index] == 0 and len(patterns[index]) <= 6]
+    check(short, "stall set has no short group-0 pattern")
+    pattern = patterns[short[0]]
+    between = []
+    for number in range(48):
+        packet = filler(rng, 8 + 2 * (number % 3))
+        if number % 8 != 7:
+            plant(packet, pattern, 5)
+        between.append(bytes(packet))
+    fourth = case.segment([], packets_to_beats(between), image)
+    check(all(lookup == 1 for entries in fourth.result.candidates for lookup, _, _ in entries)
+          and len(fourth.result.hits) == 42, "stall segment 4 hits")
 
     pattern_rng = random.Random(17)
     ready = []

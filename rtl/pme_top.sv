@@ -11,8 +11,8 @@ module pme_top
   input  logic         presetn,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out,
+  input  logic [29:0]  scan_in,
+  output logic [29:0]  scan_out,
 
   input  logic [15:0]  s_axis_tdata,
   input  logic [1:0]   s_axis_tkeep,

@@ -27,6 +27,8 @@ module pme_tb;
   localparam int  RATE_WARM_UP       = 64;
   localparam int  CORE_CUT_BEAT      = 200;
   localparam int  APB_CUT_BEAT       = 300;
+  localparam int  AGE_PAUSE_BEAT     = 64;
+  localparam int  AGE_BUSY_ROWS      = 464;
   localparam real RUN_TIME_LIMIT_NS  = 30.0e6;
 
   // ==========================================================================
@@ -39,8 +41,8 @@ module pme_tb;
   logic         presetn       = 1'b1;
   logic         test_mode     = 1'b0;
   logic         scan_en       = 1'b0;
-  logic [23:0]  scan_in       = '0;
-  wire  [23:0]  scan_out;
+  logic [29:0]  scan_in       = '0;
+  wire  [29:0]  scan_out;
   logic [15:0]  s_axis_tdata  = '0;
   logic [1:0]   s_axis_tkeep  = '0;
   logic         s_axis_tlast  = 1'b0;
@@ -684,6 +686,7 @@ module pme_tb;
   bit              valid_from_file     = 1'b0;
   bit              drive_enable        = 1'b0;
   bit              drive_offered       = 1'b0;
+  int              pause_beat          = -1;
   int              drive_next          = 0;
   bit              segment_open        = 1'b0;
   int              segment_number      = 0;
@@ -916,7 +919,7 @@ module pme_tb;
 
     // next beat, held until it is accepted
     if (!drive_offered) begin
-      if (drive_enable && drive_next < stream_beats && valid_allowed()) begin
+      if (drive_enable && drive_next < stream_beats && drive_next != pause_beat && valid_allowed()) begin
         s_axis_tdata  <= stream_memory[drive_next][15:0];
         s_axis_tkeep  <= stream_memory[drive_next][17:16];
         s_axis_tlast  <= stream_memory[drive_next][18];
@@ -1103,6 +1106,9 @@ module pme_tb;
     longint unsigned agreeing;
     int              delay_found;
     run_segment(1, READY_HIGH, "latency");
+    $display("latency segment 1: longest hit %0d cycles", segment_hit_latency);
+    run_segment(2, READY_HIGH, "latency segment 2 (isolated eight-hit beat)");
+    $display("latency segment 2: longest hit %0d cycles", segment_hit_latency);
     $display("latency: longest hit %0d cycles (%s), longest end-of-packet record %0d cycles", max_hit_latency,
              worst_hit, max_end_latency);
     if (max_hit_latency < 0)
@@ -1144,13 +1150,51 @@ module pme_tb;
     end
   endtask
 
+  // The age case sends AGE_BUSY_ROWS bank-0 candidates in its first
+  // AGE_PAUSE_BEAT beats and none of them hits, so no record is pending while
+  // they wait. A bank reads one row a cycle, so they cannot all be read before
+  // AGE_BUSY_ROWS cycles after beat 0 is accepted, and a STATUS read that
+  // ends earlier must see IDLE 0.
+  task automatic check_busy_pause(input string label);
+    logic [31:0]     value;
+    bit              error;
+    bit              aborted;
+    longint          read_until;
+    longint unsigned pause_cycle;
+    if (AGE_PAUSE_BEAT >= stream_beats)
+      fail($sformatf("%s: %0d beats, too few to pause after beat %0d (model)", label, stream_beats, AGE_PAUSE_BEAT));
+    pause_beat = AGE_PAUSE_BEAT;
+    wait (drive_next >= AGE_PAUSE_BEAT || stop_request);
+    pause_cycle = cycle;
+    read_until  = accept_cycle[0] + longint'(AGE_BUSY_ROWS) - 1;
+    apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, value, error, aborted);
+    $display("%s: paused after beat %0d at clk cycle %0d; STATUS read ended at cycle %0d with %08h", label,
+             AGE_PAUSE_BEAT - 1, pause_cycle, cycle, value);
+    $display("%s: bank 0 holds unread candidates until at least cycle %0d", label, read_until);
+    if (longint'(cycle) >= read_until)
+      fail($sformatf("%s: STATUS read ended at cycle %0d, when bank 0 may have drained (cycle %0d), so IDLE was not judged",
+                     label, cycle, read_until));
+    else if (aborted || error)
+      fail($sformatf("%s: STATUS read during the pause ended with PSLVERR %0d (aborted %0d)", label, error, aborted));
+    else if (value !== 32'h2)
+      fail($sformatf("%s: STATUS is %08h while bank 0 still holds candidates of accepted beats, expected IDLE 0 and ENABLE 1",
+                     label, value));
+    pause_beat = -1;
+  endtask
+
   // R1: the first hit must have waited while the ingress was held back
   task automatic run_age();
     int     record;
     int     beat;
     longint held;
     int     later_beats;
-    run_segment(1, READY_HIGH, "age");
+    load_segment(1);
+    run_apb_lines(0, apb_lines, 1'b0, "age apb");
+    start_stream(1, READY_HIGH);
+    check_busy_pause("age");
+    finish_segment("age");
+    check_status(1'b1, enable_shadow, "age");
+    check_counters("age");
     record = 0;
     while (record < expect_records && expect_memory[record][64])
       record++;
@@ -1180,6 +1224,7 @@ module pme_tb;
     run_segment(2, READY_STALL, "stall segment 2 (one hit held)");
     load_pattern({case_folder, "tready.hex"}, 1'b1);
     run_segment(3, READY_FILE, "stall segment 3 (tready pattern)");
+    run_segment(4, READY_STALL, "stall segment 4 (hits around held ends of packets)");
   endtask
 
   task automatic run_random();
