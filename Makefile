@@ -101,8 +101,8 @@ clean:
 # look at the placed constraints and taps.
 SIGNOFF = signoff run signoff/pme.toml -j $(NUM_CORES)
 
-.PHONY: ci model-tests bench early
-ci: model-tests bench ci-flow early
+.PHONY: ci model-tests bench early reset-check
+ci: model-tests bench ci-flow early reset-check
 
 model-tests:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -112,3 +112,7 @@ bench: | build
 
 early: $(BUILD)/place_global.odb
 	$(SIGNOFF) --early $(BUILD)/place_global.odb --out build/signoff/early
+
+# no control output unknown after reset, four-state, on the synthesized netlist
+reset-check: $(SYNTH_NETLIST)
+	scripts/reset_check.sh $(SYNTH_NETLIST)

@@ -18,7 +18,7 @@ module pme_reset_check_tb;
   always #0.5 clk  = ~clk;
   always #5.0 pclk = ~pclk;
 
-  // ---- design ports ----------------------------------------------------------
+  // ---- design ports --------------------------------------------------------
   reg                   rst_n         = 1'b0;
   reg                   presetn       = 1'b0;
   reg                   test_mode     = 1'b0;
@@ -158,7 +158,8 @@ module pme_reset_check_tb;
       samples = samples + 1;
       note(0, {7'd0, s_axis_tready}, ^s_axis_tready === 1'bx);
       note(1, {7'd0, m_axis_tvalid}, ^m_axis_tvalid === 1'bx);
-      note(2, {7'd0, m_axis_tlast},  ^m_axis_tlast  === 1'bx);
+      // tlast is a sideband of the record, qualified by tvalid (AXI4-Stream)
+      note(2, {7'd0, m_axis_tlast},  m_axis_tvalid !== 1'b0 && ^m_axis_tlast === 1'bx);
       note(3, pt_out_side,           ^pt_out_side   === 1'bx);
     end
     if (apb_window) begin
@@ -167,9 +168,8 @@ module pme_reset_check_tb;
     end
   end
 
-  // ---- APB reads -----------------------------------------------------------
+  // ---- APB traffic ---------------------------------------------------------
   integer apb_timeouts = 0;
-  integer apb_errors   = 0;
   reg     apb_done     = 1'b0;
 
   task apb_access;
@@ -197,8 +197,6 @@ module pme_reset_check_tb;
         $display("APB %0s 0x%03h: no pready after %0d pclk cycles",
                  write ? "write" : "read", address, waits);
       end else begin
-        if (apb_pslverr === 1'b1)
-          apb_errors = apb_errors + 1;
         $display("APB %0s 0x%03h: prdata %h pslverr %b after %0d waits",
                  write ? "write" : "read", address, apb_prdata, apb_pslverr, waits);
       end
