@@ -95,6 +95,9 @@ check: $(BUILD)/place.odb
 clean:
 	rm -rf $(BUILD)
 
+# ---- clock tree, routing and final views
+include flow/backend.mk
+
 # ---- continuous integration -------------------------------------------------
 # Model and loader tests, the bench and its mutants on the RTL, the flow
 # through global placement with the floorplan check, and sign-off's early

@@ -60,9 +60,11 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
     -sink_clustering_enable -repair_clock_nets
 
 # ---- SRAM clocks on the register tree ---------------------------------------
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the
-# ungated clk tree, driven by the same net. The SRAM clock pin loads 25 fF,
-# which would slow a shared leaf and the flops on it.
+# Each SRAM gets a buffer of its own beside its clock pin, driven by the same
+# net as the nearest leaf buffer that clocks ungated flops. The SRAM clock pin
+# loads 25 fF, which would slow a shared leaf and the flops on it. The clock
+# gates sit on a branch of their own, about 200 ps ahead of the flops at SS,
+# so their leaves are no place for an SRAM.
 proc leaf_buffers {net} {
     set leaves {}
     foreach term [$net getITerms] {
@@ -135,10 +137,11 @@ report_wns
 report_worst_slack -min
 
 # ---- timing repair ----------------------------------------------------------
-# Setup is repaired with 10 ps in hand for routing, and hold with 10 ps at
-# both corners, mostly at the SRAM inputs and on the scan shift paths.
+# Setup is repaired with 10 ps in hand for routing, and hold with 5 ps at
+# both corners, mostly at the SRAM inputs and where a chain passes from one
+# clock gate to the next.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 optimize_mirroring
 global_connect

@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---- flops by clock domain --------------------------------------------------
-# A gated clock belongs to the clock that feeds its gate. The reset
+# A gated clock belongs to the clock that feeds its gate. Each flop is listed
+# with its clock gate, or with the clock port for an ungated flop. The reset
 # synchronizers' DFFASRHQN cells have no scan twin and stay off the chains.
-proc scan_flops_below {net} {
+proc scan_flops_below {net gate} {
     set flops {}
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
@@ -20,18 +21,18 @@ proc scan_flops_below {net} {
         set master [[$inst getMaster] getName]
         set pin    [[$term getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "CLK"} {
-            lappend flops $inst
+            lappend flops [list $inst $gate]
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-            lappend flops {*}[scan_flops_below [[$inst findITerm GCLK] getNet]]
+            lappend flops {*}[scan_flops_below [[$inst findITerm GCLK] getNet] [$inst getName]]
         } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
-            lappend flops {*}[scan_flops_below [[$inst findITerm Y] getNet]]
+            lappend flops {*}[scan_flops_below [[$inst findITerm Y] getNet] $gate]
         }
     }
     return $flops
 }
 
-set clk_flops  [scan_flops_below [[$block findBTerm clk] getNet]]
-set pclk_flops [scan_flops_below [[$block findBTerm pclk] getNet]]
+set clk_flops  [scan_flops_below [[$block findBTerm clk] getNet] clk]
+set pclk_flops [scan_flops_below [[$block findBTerm pclk] getNet] pclk]
 
 set scan_total 0
 foreach inst [$block getInsts] {
@@ -62,10 +63,17 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {from to} {
+    lassign [center $from] x1 y1
+    lassign [center $to] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
 proc located {flops} {
     set points {}
-    foreach inst $flops {
-        lappend points [list $inst {*}[center $inst]]
+    foreach flop $flops {
+        lassign $flop inst gate
+        lappend points [list $inst {*}[center $inst] $gate]
     }
     return $points
 }
@@ -86,9 +94,9 @@ proc bisect {points parts} {
 }
 
 # ---- order within a region --------------------------------------------------
-# Bands run along the longer side of the region, starting at its south or west
-# edge, and alternate in direction. A band height of sqrt(3 A / n) balances the
-# hops along a band against those across it.
+# Bands run along the longer side of a set of points, starting at its south or
+# west edge, and alternate in direction. A band height of sqrt(3 A / n)
+# balances the hops along a band against those across it.
 proc serpentine {points} {
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
@@ -115,15 +123,46 @@ proc serpentine {points} {
     return $order
 }
 
+# A shift from one clock gate's flops to another's crosses branches of the
+# tree that are balanced only coarsely, and most such hops need hold buffers.
+# The flops behind each gate are therefore chained together, and the gates
+# follow each other in a serpentine of their centers, each entered at its
+# end nearer the flop before.
+proc chain_order {points} {
+    set groups {}
+    foreach point $points {
+        dict lappend groups [lindex $point 3] $point
+    }
+    set centers {}
+    dict for {gate members} $groups {
+        set xs [lmap point $members { lindex $point 1 }]
+        set ys [lmap point $members { lindex $point 2 }]
+        lappend centers [list $gate \
+            [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    set order {}
+    foreach gate [serpentine $centers] {
+        set members [serpentine [dict get $groups $gate]]
+        if {[llength $order] > 0 &&
+            [distance [lindex $order end] [lindex $members end]] <
+            [distance [lindex $order end] [lindex $members 0]]} {
+            set members [lreverse $members]
+        }
+        lappend order {*}$members
+    }
+    return $order
+}
+
 set regions [bisect [located $clk_flops] $clk_chains]
 set regions [lsort -real -index 0 [lmap region $regions {
     list [expr {[tcl::mathop::+ {*}[lmap point $region { lindex $point 1 }]] / double([llength $region])}] $region
 }]]
 set orders {}
 foreach region $regions {
-    lappend orders [serpentine [lindex $region 1]]
+    lappend orders [chain_order [lindex $region 1]]
 }
-lappend orders [serpentine [located $pclk_flops]]
+lappend orders [chain_order [located $pclk_flops]]
 
 # ---- synchronizers ----------------------------------------------------------
 # A chain that ended on a synchronizer's first stage would hand an unsettled

@@ -29,3 +29,12 @@ estimate of the wires until a run is routed.
      - not routed
      - not routed
      - 10,510
+   * - `02 <02_first_clock_tree.rst>`_
+     - dcedd45
+     - global route (overflow)
+     - 0 after the tree
+     - 0
+     - +5.4 ps at FF
+     - 72,321
+     - not routed
+     - 26,778

@@ -1,0 +1,28 @@
+# ============================================================================
+# backend.mk : scan stitching, clock tree, routing and final views
+# ============================================================================
+
+.PHONY: stitch cts route final scan_flush
+
+stitch: $(BUILD)/stitch.odb
+cts:    $(BUILD)/cts.odb
+route:  $(BUILD)/route.odb
+final:  $(BUILD)/final.gds
+
+$(BUILD)/stitch.odb: $(BUILD)/place.odb $(call stamped,flow/scan_stitch.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,scan_stitch)
+
+$(BUILD)/cts.odb: $(BUILD)/stitch.odb $(call stamped,flow/cts.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,cts)
+
+# Detailed routing takes over an hour. An overflow stops the stage at global
+# routing, and the database from there is kept as global_route.odb.
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(call stamped,flow/route.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,route)
+
+$(BUILD)/final.gds: $(BUILD)/route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,final)
+
+# ---- scan flush -------------------------------------------------------------
+scan_flush: $(BUILD)/final.gds
+	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush

@@ -1,0 +1,99 @@
+# ============================================================================
+# route.tcl : global and detailed routing of pme
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ---- fast corner ------------------------------------------------------------
+# As in cts.tcl: the FF libraries beside the SS ones, one scene each, defined
+# before the layer RC is set.
+set slow_libs {}
+set fast_libs {}
+foreach vt $stage_vts {
+    lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
+        if {[file type $lib] eq "link"} continue
+        read_liberty $lib
+        lappend fast_libs $lib
+    }
+}
+foreach macro $::env(PME_MACROS) {
+    lappend slow_libs $platform/lib/NLDM/$macro.lib
+    lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
+define_scene slow -mode default -liberty $slow_libs
+define_scene fast -mode default -liberty $fast_libs
+
+set ::clock_tree_built 1
+open_stage cts
+set_wire_rc -clock -layer M5
+
+set reports $build/reports
+
+# ---- global route -----------------------------------------------------------
+# set_layers keeps signals on M2 to M7 and the clock on M4 to M7, so M8 and M9
+# hold only the supply. Global routing stops the stage if it overflows.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# ---- repair with routed parasitics ------------------------------------------
+# Only the nets that legalization moves are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+foreach scene {slow fast} {
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 3
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 3
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/global_route_paths.rpt
+report_cell_usage
+
+# ---- antennas ---------------------------------------------------------------
+# The technology LEF has no antenna rules and the kit no diode cell, so repair
+# runs only if the check finds something.
+if {[check_antennas -report_file $reports/global_route_antennas.rpt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+}
+write_guides $build/route.guide
+save_stage global_route
+
+# ---- detailed route ---------------------------------------------------------
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+# ---- fill -------------------------------------------------------------------
+set fill_cells {}
+foreach vt $stage_vts {
+    set tag [string map {VT ""} $vt]
+    lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+report_design_area
+
+save_stage route

@@ -20,14 +20,14 @@ the key and displacement macros in the south band.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | WNS +3.5 ps after detailed placement (estimated wires) | run 01, a6ea726 |
-| Hold at FF | met | not yet timed | |
+| Hold at FF | met | +5.4 ps after the clock tree (estimated wires, 24-chain netlist) | run 02 |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, 8244a43 |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, 8244a43 |
 | Hit latency without bank contention | <= 16 cycles | 20 (open, see below) | bench `latency`, 8244a43 |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, 8244a43 |
 | Outline | 1.6:1, 52% start | 270.05 x 168.75 um, 52.0% | run 01, a6ea726 |
 | SLVT share of instances | <= 25% | 0.03% (17 of 67,190) | run 01, a6ea726 |
-| Scan chains | <= 600 flops each | 30 planned, <= 550 each; not yet stitched | run 01 |
+| Scan chains | <= 600 flops each | 30 in the RTL (<= 550 each); run 02 stitched the older 24-port netlist at 685 | run 02 |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 set in the flow | run 01 |
 | Static IR drop | <= 3% per rail | not yet analysed | |
 | Cells | about 50,000, ceiling 100,000 | 62,087 synthesized | run 01 |
@@ -48,8 +48,18 @@ Open:
   step. Where no more than two hits a beat arrive the measured latency is
   13 to 15 cycles. The limit of 16 is not met in those cases (design
   review R11).
-- Clock tree, routing, GDS, IR drop, DRC, LVS and the full sign-off run
-  have not been run. The design is not signed off.
+- Routing: run 02 built the clock tree (setup met at SS, hold at FF, but
+  241 ps of clk skew between the pattern banks and the queue flops) and
+  stopped at global routing with an overflow of 72,321, almost all on the
+  horizontal layers M2, M4 and M6 while M5 and M7 stay almost empty. The
+  floorplan and the tree are the next work.
+- Detailed routing, GDS, IR drop, DRC, LVS, the scan flush on a final
+  netlist and the full sign-off run have not been run. The design is not
+  signed off.
+- Mutants 22 and 31 survive: they change only s_axis_tready timing under
+  a backlog of records and a grant's timing under contention, which the
+  interface does not specify at the ports; mutant 107 changes no output
+  (a counter's clock gate forced open reloads the same value).
 
 ## Using the repository
 
@@ -63,9 +73,12 @@ The test command, which CI runs, is:
 
 It runs the model and loader tests, `signoff run signoff/pme.toml --only
 lock,design,bench,mutants`, the flow through global placement with
-`scripts/check_floorplan.tcl`, and `signoff run --early` on the placed
-database. `make place` builds through detailed placement and `make check`
-checks it. `python3 model/gen_cases.py` regenerates the bench cases in
+`scripts/check_floorplan.tcl`, `signoff run --early` on the placed
+database, and `scripts/reset_check.sh`, a four-state Icarus simulation of
+the synthesized netlist in which no control output may be unknown after
+reset. `make place` builds through detailed placement and `make check`
+checks it; `make cts`, `make route` and `make final` carry on to the GDS
+(run 02 reached global routing). `python3 model/gen_cases.py` regenerates the bench cases in
 `tests/cases/`.
 
 | Folder | Contents |
