@@ -30,7 +30,7 @@ estimate of the wires until a run is routed.
      - not routed
      - 10,510
    * - `02 <02_first_clock_tree.rst>`_
-     - dcedd45
+     - d9036a0 [1]
      - global route (overflow)
      - 0 after the tree
      - 0
@@ -38,3 +38,6 @@ estimate of the wires until a run is routed.
      - 72,321
      - not routed
      - 26,778
+
+[1] Run 02 used the stage scripts of d9036a0 on the placed database of
+run 01, whose RTL still had 24 scan ports.
