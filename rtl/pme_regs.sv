@@ -172,6 +172,7 @@ module pme_regs (
   // ---- command state -------------------------------------------------------
   logic table_disp_read;
   logic table_last_row;
+  logic pattern_done_delayed;
 
   assign table_last_row = &table_address;
 
@@ -195,7 +196,7 @@ module pme_regs (
         next_state = RESPOND;
       end
       PATTERN_WAIT: begin
-        if (pattern_done)
+        if (pattern_done_delayed)
           next_state = RESPOND;
       end
       CLEAR_WALK: begin
@@ -314,6 +315,17 @@ module pme_regs (
 
   assign pattern_command_data = table_data;
 
+  // A pattern command ends one cycle after its bank reports done. The lane
+  // rows behind pattern_read_data come from four banks across the die, so they
+  // get two cycles to reach the response registers under a multicycle
+  // exception of 2.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      pattern_done_delayed <= 1'b0;
+    else
+      pattern_done_delayed <= pattern_done;
+  end
+
   // ---- response data -------------------------------------------------------
   logic        capture_table;
   logic        capture_pattern;
@@ -324,7 +336,7 @@ module pme_regs (
   logic        response_high_clk;
 
   assign capture_table   = (state == TABLE_CAPTURE);
-  assign capture_pattern = (state == PATTERN_WAIT) & pattern_done & !pattern_command_write;
+  assign capture_pattern = (state == PATTERN_WAIT) & pattern_done_delayed & !pattern_command_write;
 
   always_comb begin
     if (table_disp_read)
@@ -423,6 +435,22 @@ module pme_regs (
     end
 
     assign count[c] = value;
+  end
+
+  // ---- checks --------------------------------------------------------------
+  // The multicycle exception on the pattern row holds only while the row is
+  // unchanged in the cycle before its capture.
+  logic [255:0] pattern_read_previous;
+
+  always_ff @(posedge clk) begin
+    pattern_read_previous <= pattern_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      if (capture_pattern)
+        assert (pattern_read_data == pattern_read_previous);
+    end
   end
 
 endmodule
