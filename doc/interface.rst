@@ -257,8 +257,9 @@ initialized at power-up, so CLEAR comes before the first load.
 
 A read command takes the row from the offset 0 copy. A displacement or key read
 loads TBL_DATA0, with the displacement's bits 31:21 as 0, and leaves DATA1 to
-DATA7 unchanged. A pattern read loads DATA0 to DATA7. A pattern row that was
-never written reads as unknown.
+DATA7 unchanged. A pattern read loads DATA0 to DATA7 two clk cycles after the
+verify lane has taken the row from its bank. A pattern row that was never
+written reads as unknown.
 
 7.3 Load sequence
 -----------------

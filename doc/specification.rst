@@ -269,7 +269,12 @@ engine is idle, so table access cannot meet traffic. A command at any other
 time completes with PSLVERR and changes nothing. CLEAR writes 0 to 256
 consecutive addresses of all 16 displacement and key macros in 256 cycles,
 which covers each displacement row four times. Pattern banks are not
-cleared. The commands are specified in the Eunice-PME Interface, section 7.
+cleared. A pattern command ends one cycle after its bank arbiter raises
+table_done. A pattern read captures the row two cycles after the verify lanes
+load it, because the row select across the four lanes is a two-cycle path
+with a multicycle exception of 2. An assertion in ``pme_regs`` checks that the
+row is unchanged in the cycle before the capture. The commands are specified
+in the Eunice-PME Interface, section 7.
 
 5 Table builder
 ===============
