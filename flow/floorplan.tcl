@@ -258,13 +258,18 @@ proc ports_matching {args} {
 set south_band_top [expr {$bank_y - $keepout}]
 set middle_x       [expr {($core_left + $core_right) / 2.0}]
 
-# pass-through bus across the south band, in bit order, in slices of 65 bits
-# with an even share of the edge each
+# pass-through bus across the upper half of the south band, in bit order, in
+# slices of 65 bits with an even share of the edge each. Spread over the whole
+# band (run 06), it crossed the key macros on M6 beside the candidate queues,
+# which sit low in the band, and global routing overflowed over the group 3
+# macros. In the upper half it crosses over the displacement macros or above
+# them.
 set through_in  [concat [bus pt_in_data 512] [bus pt_in_side 8]]
 set through_out [concat [bus pt_out_data 512] [bus pt_out_side 8]]
-set slice_pitch [expr {($south_band_top - $core_bottom) / 8.0}]
+set through_bottom [expr {$key_y + $key_height}]
+set slice_pitch [expr {($south_band_top - $through_bottom) / 8.0}]
 for {set slice 0} {$slice < 8} {incr slice} {
-    set low   [expr {$core_bottom + $slice * $slice_pitch}]
+    set low   [expr {$through_bottom + $slice * $slice_pitch}]
     set high  [expr {$low + $slice_pitch}]
     set first [expr {65 * $slice}]
     set last  [expr {$first + 64}]
@@ -291,7 +296,9 @@ set_io_pin_constraint -region top:$middle_left-$middle_x -pin_names \
 set_io_pin_constraint -region top:$middle_x-$middle_right -pin_names \
     [ports_matching m_axis_*]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+# A pass-through slice of 65 pins needs 3.1 um of edge on M4 at one pin a
+# track, against 6.2 um at the default two.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 # ---- checks -----------------------------------------------------------------
 # Every macro lies inside the core, on the placement grid, and apart.
