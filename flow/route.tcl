@@ -100,10 +100,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 
-# In run 06 the setup repair did not converge here: over 1,500 moves WNS went
-# from -209 to -242 ps on the register block's response paths, with TNS
-# between -18 and -20 ns, and the stage was stopped after 40 minutes. The
-# stage repairs hold only, and the setup misses stand in the run record.
+# In run 06 an unbounded setup repair did not converge here: over 1,500 moves
+# WNS went from -209 to -242 ps on the register block's response paths, which
+# now have two cycles, and the stage was stopped after 40 minutes. The setup
+# repair is bounded to 300 moves.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -max_iterations 400 -verbose
 global_route -start_incremental
 detailed_placement
