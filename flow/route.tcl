@@ -105,7 +105,10 @@ estimate_parasitics -global_routing
 # now have two cycles, and the stage was stopped after 40 minutes. The setup
 # repair is bounded to 300 moves.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 5 -max_iterations 400 -verbose
+
+# Sign-off's extracted wires left 8 endpoints of the watermark unit 11 ps short
+# of hold at FF after a repair with 5 ps in hand (run 06).
+repair_timing -hold -hold_margin 15 -max_iterations 400 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
