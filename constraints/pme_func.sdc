@@ -60,9 +60,10 @@ set_output_delay {*}$outside -min 0           $scan_pclk_outputs
 
 # ---- pattern row readback ---------------------------------------------------
 # A pattern read captures the selected lane row two clk cycles after the lanes
-# load it, and no lane row or index changes in between (assertion in pme_regs).
-# The 4:1 row select across the die gets two cycles.
-set row_registers      [get_cells {gen_bank*lane.row_data*}]
+# load it, and neither the rows nor the command index that selects one change
+# in between (assertion in pme_regs). The 4:1 row select across the die gets
+# two cycles.
+set row_registers      [get_cells {gen_bank*lane.row_data* regs.pattern_command_index*}]
 set response_registers [get_cells {regs.response_high* regs.response_low*}]
 set_multicycle_path 2 -setup -from $row_registers -to $response_registers
 set_multicycle_path 1 -hold  -from $row_registers -to $response_registers
