@@ -234,6 +234,7 @@ judge [expr {[$block getMaxRoutingLayer] <= 7 && $layer_top <= 7}] \
 
 set supply_layers {}
 set strays {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -244,10 +245,15 @@ foreach net [$block getNets] {
         }
     }
     if {[$net getSigType] in {POWER GROUND}} continue
+    # A wire's segments follow its points, on the layer of the last path or via.
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] >= 8} { lappend strays [$net getName] }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        if {[[$decoder getLayer] getRoutingLevel] >= 8} {
+            lappend strays [$net getName]
+            break
         }
     }
 }
