@@ -19,10 +19,10 @@ if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
 set odb [file normalize $::env(ODB)]
 
 # ---- floorplan targets ------------------------------------------------------
-# check_floorplan.tcl already judges the starting utilization, the outline,
-# the pin edges and the SLVT share. It runs in a session of its own on the
+# check_floorplan.tcl already judges the starting utilization, the outline
+# and the pin edges. It runs in a session of its own on the
 # same database, with floorplan.odb from the same folder as the start, and
-# its lines for those four targets are taken over.
+# its lines for those three targets are taken over.
 set ::env(BUILD)       [file dirname $odb]
 set ::env(CHECK_STAGE) [file rootname [file tail $odb]]
 set floorplan_check    [file join [file dirname [info script]] check_floorplan.tcl]
@@ -32,7 +32,6 @@ set taken {
     utilization {^(pass|FAIL)  utilization at the start (.*)$}
     outline     {^(pass|FAIL)  outline (.*)$}
     pins        {^(pass|FAIL)  pin sides by interface (.*)$}
-    slvt        {^(pass|FAIL)  SLVT (.*)$}
 }
 set measured {}
 foreach line [split $floorplan_lines \n] {
@@ -84,8 +83,7 @@ foreach {target name} {outline "die aspect ratio" pins "pin edges"} {
     }
 }
 
-# The floorplan check stops on a routed database, so the Vt mix is counted
-# here, over every cell but the macros, taps and fill.
+# The Vt mix is counted over every cell but the macros, taps and fill.
 set cells_total 0
 set cells_slvt  0
 foreach inst [$block getInsts] {
