@@ -12,6 +12,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive while shifting, so no reset path is
+# timed in this mode.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 source [file join [file dirname [info script]] pme_common.sdc]
 
 # ---- clk ports --------------------------------------------------------------

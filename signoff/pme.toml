@@ -48,17 +48,53 @@ from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
 
 # The chip's bumps land on the M9 straps, each rail on a 50 um grid, so every
-# second strap is fed. VDD straps are centred at x = 8.28 + 25 k and VSS straps
-# at 5.08 + 25 k, and the VSS rows sit half a pitch above the VDD rows.
+# fourth strap of a rail is fed. VDD straps are centred at x = 8.28 + 12.5 k
+# and VSS straps at 5.08 + 12.5 k. The VDD rows stand at y = 10 + 50 k and
+# the VSS rows half a pitch above them, which puts a row of each rail within
+# 35 um of the north and south edges. Each bump is a 16 um pad, which meets its strap
+# at five points 4 um apart, one line a bump.
 sources.VDD = [
-    ["M9",   8.28,  30.0], ["M9",  58.28,  30.0], ["M9", 108.28,  30.0], ["M9", 158.28,  30.0], ["M9", 208.28,  30.0], ["M9", 258.28,  30.0],
-    ["M9",   8.28,  80.0], ["M9",  58.28,  80.0], ["M9", 108.28,  80.0], ["M9", 158.28,  80.0], ["M9", 208.28,  80.0], ["M9", 258.28,  80.0],
-    ["M9",   8.28, 130.0], ["M9",  58.28, 130.0], ["M9", 108.28, 130.0], ["M9", 158.28, 130.0], ["M9", 208.28, 130.0], ["M9", 258.28, 130.0],
+    ["M9",   8.28,   2.0], ["M9",   8.28,   6.0], ["M9",   8.28,  10.0], ["M9",   8.28,  14.0], ["M9",   8.28,  18.0],
+    ["M9",  58.28,   2.0], ["M9",  58.28,   6.0], ["M9",  58.28,  10.0], ["M9",  58.28,  14.0], ["M9",  58.28,  18.0],
+    ["M9", 108.28,   2.0], ["M9", 108.28,   6.0], ["M9", 108.28,  10.0], ["M9", 108.28,  14.0], ["M9", 108.28,  18.0],
+    ["M9", 158.28,   2.0], ["M9", 158.28,   6.0], ["M9", 158.28,  10.0], ["M9", 158.28,  14.0], ["M9", 158.28,  18.0],
+    ["M9", 208.28,   2.0], ["M9", 208.28,   6.0], ["M9", 208.28,  10.0], ["M9", 208.28,  14.0], ["M9", 208.28,  18.0],
+    ["M9", 258.28,   2.0], ["M9", 258.28,   6.0], ["M9", 258.28,  10.0], ["M9", 258.28,  14.0], ["M9", 258.28,  18.0],
+    ["M9",   8.28,  52.0], ["M9",   8.28,  56.0], ["M9",   8.28,  60.0], ["M9",   8.28,  64.0], ["M9",   8.28,  68.0],
+    ["M9",  58.28,  52.0], ["M9",  58.28,  56.0], ["M9",  58.28,  60.0], ["M9",  58.28,  64.0], ["M9",  58.28,  68.0],
+    ["M9", 108.28,  52.0], ["M9", 108.28,  56.0], ["M9", 108.28,  60.0], ["M9", 108.28,  64.0], ["M9", 108.28,  68.0],
+    ["M9", 158.28,  52.0], ["M9", 158.28,  56.0], ["M9", 158.28,  60.0], ["M9", 158.28,  64.0], ["M9", 158.28,  68.0],
+    ["M9", 208.28,  52.0], ["M9", 208.28,  56.0], ["M9", 208.28,  60.0], ["M9", 208.28,  64.0], ["M9", 208.28,  68.0],
+    ["M9", 258.28,  52.0], ["M9", 258.28,  56.0], ["M9", 258.28,  60.0], ["M9", 258.28,  64.0], ["M9", 258.28,  68.0],
+    ["M9",   8.28, 102.0], ["M9",   8.28, 106.0], ["M9",   8.28, 110.0], ["M9",   8.28, 114.0], ["M9",   8.28, 118.0],
+    ["M9",  58.28, 102.0], ["M9",  58.28, 106.0], ["M9",  58.28, 110.0], ["M9",  58.28, 114.0], ["M9",  58.28, 118.0],
+    ["M9", 108.28, 102.0], ["M9", 108.28, 106.0], ["M9", 108.28, 110.0], ["M9", 108.28, 114.0], ["M9", 108.28, 118.0],
+    ["M9", 158.28, 102.0], ["M9", 158.28, 106.0], ["M9", 158.28, 110.0], ["M9", 158.28, 114.0], ["M9", 158.28, 118.0],
+    ["M9", 208.28, 102.0], ["M9", 208.28, 106.0], ["M9", 208.28, 110.0], ["M9", 208.28, 114.0], ["M9", 208.28, 118.0],
+    ["M9", 258.28, 102.0], ["M9", 258.28, 106.0], ["M9", 258.28, 110.0], ["M9", 258.28, 114.0], ["M9", 258.28, 118.0],
+    ["M9",   8.28, 152.0], ["M9",   8.28, 156.0], ["M9",   8.28, 160.0], ["M9",   8.28, 164.0], ["M9",   8.28, 168.0],
+    ["M9",  58.28, 152.0], ["M9",  58.28, 156.0], ["M9",  58.28, 160.0], ["M9",  58.28, 164.0], ["M9",  58.28, 168.0],
+    ["M9", 108.28, 152.0], ["M9", 108.28, 156.0], ["M9", 108.28, 160.0], ["M9", 108.28, 164.0], ["M9", 108.28, 168.0],
+    ["M9", 158.28, 152.0], ["M9", 158.28, 156.0], ["M9", 158.28, 160.0], ["M9", 158.28, 164.0], ["M9", 158.28, 168.0],
+    ["M9", 208.28, 152.0], ["M9", 208.28, 156.0], ["M9", 208.28, 160.0], ["M9", 208.28, 164.0], ["M9", 208.28, 168.0],
+    ["M9", 258.28, 152.0], ["M9", 258.28, 156.0], ["M9", 258.28, 160.0], ["M9", 258.28, 164.0], ["M9", 258.28, 168.0],
 ]
 sources.VSS = [
-    ["M9",  30.08,  55.0], ["M9",  80.08,  55.0], ["M9", 130.08,  55.0], ["M9", 180.08,  55.0], ["M9", 230.08,  55.0],
-    ["M9",  30.08, 105.0], ["M9",  80.08, 105.0], ["M9", 130.08, 105.0], ["M9", 180.08, 105.0], ["M9", 230.08, 105.0],
-    ["M9",  30.08, 155.0], ["M9",  80.08, 155.0], ["M9", 130.08, 155.0], ["M9", 180.08, 155.0], ["M9", 230.08, 155.0],
+    ["M9",  30.08,  27.0], ["M9",  30.08,  31.0], ["M9",  30.08,  35.0], ["M9",  30.08,  39.0], ["M9",  30.08,  43.0],
+    ["M9",  80.08,  27.0], ["M9",  80.08,  31.0], ["M9",  80.08,  35.0], ["M9",  80.08,  39.0], ["M9",  80.08,  43.0],
+    ["M9", 130.08,  27.0], ["M9", 130.08,  31.0], ["M9", 130.08,  35.0], ["M9", 130.08,  39.0], ["M9", 130.08,  43.0],
+    ["M9", 180.08,  27.0], ["M9", 180.08,  31.0], ["M9", 180.08,  35.0], ["M9", 180.08,  39.0], ["M9", 180.08,  43.0],
+    ["M9", 230.08,  27.0], ["M9", 230.08,  31.0], ["M9", 230.08,  35.0], ["M9", 230.08,  39.0], ["M9", 230.08,  43.0],
+    ["M9",  30.08,  77.0], ["M9",  30.08,  81.0], ["M9",  30.08,  85.0], ["M9",  30.08,  89.0], ["M9",  30.08,  93.0],
+    ["M9",  80.08,  77.0], ["M9",  80.08,  81.0], ["M9",  80.08,  85.0], ["M9",  80.08,  89.0], ["M9",  80.08,  93.0],
+    ["M9", 130.08,  77.0], ["M9", 130.08,  81.0], ["M9", 130.08,  85.0], ["M9", 130.08,  89.0], ["M9", 130.08,  93.0],
+    ["M9", 180.08,  77.0], ["M9", 180.08,  81.0], ["M9", 180.08,  85.0], ["M9", 180.08,  89.0], ["M9", 180.08,  93.0],
+    ["M9", 230.08,  77.0], ["M9", 230.08,  81.0], ["M9", 230.08,  85.0], ["M9", 230.08,  89.0], ["M9", 230.08,  93.0],
+    ["M9",  30.08, 127.0], ["M9",  30.08, 131.0], ["M9",  30.08, 135.0], ["M9",  30.08, 139.0], ["M9",  30.08, 143.0],
+    ["M9",  80.08, 127.0], ["M9",  80.08, 131.0], ["M9",  80.08, 135.0], ["M9",  80.08, 139.0], ["M9",  80.08, 143.0],
+    ["M9", 130.08, 127.0], ["M9", 130.08, 131.0], ["M9", 130.08, 135.0], ["M9", 130.08, 139.0], ["M9", 130.08, 143.0],
+    ["M9", 180.08, 127.0], ["M9", 180.08, 131.0], ["M9", 180.08, 135.0], ["M9", 180.08, 139.0], ["M9", 180.08, 143.0],
+    ["M9", 230.08, 127.0], ["M9", 230.08, 131.0], ["M9", 230.08, 135.0], ["M9", 230.08, 139.0], ["M9", 230.08, 143.0],
 ]
 
 # ---- clock-domain crossings -------------------------------------------------
@@ -82,12 +118,6 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through the two-stage pme_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and both resets are held high while shifting"
 
 # ---- structure --------------------------------------------------------------
 [[allow]]
