@@ -173,15 +173,19 @@ place_at [dict get $banks 1] [expr {$lane_left + $channel}]         $bank_y R0
 place_at [dict get $banks 2] [expr {$middle_right}]                 $bank_y MY
 place_at [dict get $banks 3] $lane_right                            $bank_y R0
 
-# south band: each lookup's key macro on the south edge with its displacement
-# macro above it, both with pins on the channel side. Two lookups face each
-# other across a 30 um channel, and two pairs stand back to back. Offset 0
-# lookups fill the west half from the rank 1 column, offset 1 lookups mirror
-# them in the east half.
+# south band: each lookup's key macro on the south edge, with pins on the
+# channel side. Two lookups face each other across a 30 um channel, and two
+# pairs stand back to back. Offset 0 lookups fill the west half from the rank
+# 1 column, offset 1 lookups mirror them in the east half. Each displacement
+# macro stands at the top of the band in the channel that its key macro
+# faces. Stacked on the key macros (run 06), the two made columns 63 um high,
+# over which only M6 crosses, and global routing overflowed over the group 3
+# column between the lookups and the middle of the band.
 set rank_column 12.0
 set pair_gap    30.0
+set disp_height 11.2
 set key_y       [on_track_row fakeram7_256x32 $core_bottom up]
-set disp_y      [on_track_row fakeram7_64x21 [expr {$key_y + $key_height + 2 * $keepout}] up]
+set disp_y      [on_track_row fakeram7_64x21 [expr {$bank_y - 2 * $keepout - $disp_height}] down]
 set west_slots  [list \
     0 [expr {$core_left + $rank_column}] MY \
     1 [expr {$core_left + $rank_column + $key_width + $pair_gap}] R0 \
@@ -193,7 +197,7 @@ if {$core_right - $south_west_end - ($south_west_end - $core_left) < 30.0} {
 }
 
 foreach {group x orient} $west_slots {
-    set disp_x [expr {$orient eq "MY" ? $x + $key_width - $disp_width : $x}]
+    set disp_x [expr {$orient eq "MY" ? $x + $key_width + 2 * $keepout : $x - 2 * $keepout - $disp_width}]
     place_at [dict get $keys  [expr {2 * $group}]] $x $key_y $orient
     place_at [dict get $disps [expr {2 * $group}]] $disp_x $disp_y $orient
 

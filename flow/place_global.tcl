@@ -120,10 +120,11 @@ fence lanes_east [expr {[[lindex $banks 2] xMax] + $keepout}] $y1 \
     [expr {[[lindex $banks 3] xMin] - $keepout}] $top \
     {fanout.lane_history1\\[* fanout.lane_tag1\\[* fanout.lane_gate1.* gen_bank\\[2\\].lane.* gen_bank\\[3\\].lane.*}
 
-# Each lookup's hasher, with the XOR trees that feed only it, is held in its
-# own half of the middle of the south band, between the window and the key
-# macros. Left free, some hashers went to the far half (run 06), and their
-# hashes crossed the group 3 key macros, where global routing overflowed.
+# The hashers and the window copies that feed them, with the XOR trees that
+# feed only them, are held in the middle of the south band, between the
+# group 3 key macros. Left free (run 06), some hashers went to the far half,
+# and the copies and hashes crossed the group 3 macros, where global routing
+# overflowed.
 set key_walls {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -131,13 +132,10 @@ foreach inst [$block getInsts] {
     }
 }
 set key_walls [lmap {x box} [lsort -stride 2 -integer -index 0 $key_walls] { set box }]
-set middle_left  [expr {[[lindex $key_walls 3] xMax] + $keepout}]
-set middle_right [expr {[[lindex $key_walls 4] xMin] - $keepout}]
-set middle       [expr {($middle_left + $middle_right) / 2}]
-set south_bottom [[$block getCoreArea] yMin]
-set south_top    [expr {[[lindex $banks 0] yMin] - $keepout}]
-fence hashers_west $middle_left $south_bottom $middle $south_top {gen_group?*?.gen_offset?0?.hasher.*}
-fence hashers_east $middle $south_bottom $middle_right $south_top {gen_group?*?.gen_offset?1?.hasher.*}
+fence hashers \
+    [expr {[[lindex $key_walls 3] xMax] + $keepout}] [[$block getCoreArea] yMin] \
+    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $banks 0] yMin] - $keepout}] \
+    {gen_group?*?.gen_offset?*?.hasher.* fanout.key_copies*}
 
 # ---- global placement -------------------------------------------------------
 # The target density sits 20 points above the even spread, so the logic
