@@ -107,8 +107,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -verbose
 
 # Sign-off's extracted wires left 8 endpoints of the watermark unit 11 ps short
-# of hold at FF after a repair with 5 ps in hand (run 06).
-repair_timing -hold -hold_margin 15 -max_iterations 400 -verbose
+# of hold at FF after a repair with 5 ps in hand (run 06). With 15 ps in hand
+# the repair fixed all but two endpoints in its first pass and then went on
+# pass after pass without gain (run 08), so it stops after two passes.
+repair_timing -hold -hold_margin 15 -max_passes 2 -max_iterations 400 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
