@@ -9,11 +9,12 @@ open_stage global_route
 set reports $build/reports
 
 # ---- detailed route ---------------------------------------------------------
-# With the overflow left by global routing (7,641 in run 06) each round of the
-# detailed router takes about half an hour, so it stops at round 2
-# with the violations that are left.
+# With the overflow left by global routing (7,641 in run 06) the rounds after
+# the first took 12 to 16 minutes each, and round 2 left as many violations as
+# round 1 (58,987 against 58,795), so the router stops after round 1 with the
+# violations that are left.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-    -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter 1 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
 # ---- fill -------------------------------------------------------------------
