@@ -575,17 +575,25 @@ that grant and steering reach the bank address pins within one cycle.
 
 The south band holds the ingress and the history at the middle, above the
 packet stream pins. The offset 0 lookups are to the west and the offset 1
-lookups to the east, each hasher beside its displacement and key macros, with
-the macro pins facing the hashers (MY in the west half, R0 in the east half).
-Candidates are registered beside the key macros at edge 6 and travel north to
-the queues in the next cycle, and the two lane history copies travel north to
-the two lane channels.
+lookups to the east. In each half the key macros stand in two facing pairs,
+each pair across a 30 um channel that holds its lookups, and the hashers and
+the window copies that feed them are held in the middle of the band, between
+the group 3 key macros. Candidates are registered beside the key macros at
+edge 6 and travel north to the queues in the next cycle, and the two lane
+history copies travel north to the two lane channels.
 
 The pass-through bus is kept out of the lane channels, where the bank outputs
 and the window shifters converge. Its pins stand on the west and east edges
-within the south band's height. Rank 1 is a column at the west edge and rank 2
-a column at the east edge, and the bus crosses the south band on M4 and M6,
-over the key macros on M6, with repeaters between the ranks.
+within the upper half of the south band, above the key macros. Rank 1 is a
+column at the west edge and rank 2 a column at the east edge, and the bus
+crosses the band above the key macros, with repeaters between the ranks.
+
+Each key macro stands on the south edge, and its displacement macro at the
+top of the band, in the channel that the key macro's pins face. The key
+macros are 42 um high in a band of 81 um, and M1 to M4 are blocked over
+them, so only M6 crosses a macro column west to east. The displacement
+macros are kept off the key macros' columns to leave the upper half of the
+band open on every layer.
 
 Every macro has a keep-out of eight rows (2.16 um) on each side, which holds
 no rows, cells or core power straps, so that the detailed router reaches the
@@ -608,8 +616,8 @@ Edge   Pins
 north  ``m_axis_*``, ``apb_*``, ``pclk``, ``presetn``
 south  ``s_axis_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
-west   ``pt_in_data``, ``pt_in_side``, within the south band's height
-east   ``pt_out_data``, ``pt_out_side``, within the south band's height
+west   ``pt_in_data``, ``pt_in_side``, in the upper half of the south band
+east   ``pt_out_data``, ``pt_out_side``, in the upper half of the south band
 =====  ==================================================================
 
 8.4 Power grid
@@ -619,8 +627,21 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps
 that carry power only. Signals use M1 to M7. Over the SRAMs, whose supply pins
 are on M4, a macro grid on M5 connects them. The block is fed through its M9
 straps, and static IR drop is analysed with feed points where the chip's bumps
-land, each rail on a 50 um pitch, not at each strap. The limit is 3% per
-rail, with the macro powers of section 9.10.
+land, each rail on a 50 um pitch, not at each strap. Each bump is a 16 um
+pad that meets one strap of its rail. The limit is 3% per rail, with the
+macro powers of section 9.10.
+
+The straps stand at the following pitches, each a VDD and VSS pair.
+
+=====  ===========  ==========
+Layer  Width (um)   Pitch (um)
+=====  ===========  ==========
+M5     0.12         5.4
+M6     0.288        5.4
+M7     0.544        5.4
+M8     1.6          12.5
+M9     1.6          12.5
+=====  ===========  ==========
 
 8.5 Clock distribution
 ----------------------

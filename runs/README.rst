@@ -75,6 +75,15 @@ once it is.
      - 7,641
      - 58,987 router violations, 17 of 20 deck rule groups failing
      - 26,832 routed
+   * - `07 <07_global_route.rst>`_
+     - d4bb2eb
+     - global route (stopped)
+     - -251.1 after global route, before repair
+     - -49,552
+     - -89.6 ps before repair
+     - 9,849
+     - not routed
+     - 26,605 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
