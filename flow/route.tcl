@@ -102,8 +102,9 @@ estimate_parasitics -global_routing
 
 # In run 06 an unbounded setup repair did not converge here: over 1,500 moves
 # WNS went from -209 to -242 ps on the register block's response paths, which
-# now have two cycles, and the stage was stopped after 40 minutes. The setup
-# repair is bounded to 300 moves.
+# now have two cycles, and the stage was stopped after 40 minutes. In run 08
+# this repair took WNS from -427.8 to -88.1 ps in about ten minutes and
+# stopped by itself, with 138 endpoints left, most of them clock gate enables.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -verbose
 
 # Sign-off's extracted wires left 8 endpoints of the watermark unit 11 ps short
