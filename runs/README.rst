@@ -84,6 +84,15 @@ once it is.
      - 9,849
      - not routed
      - 26,605 after the tree
+   * - `08 <08_global_route.rst>`_
+     - 6299fa5
+     - repair after global route (stopped in hold repair)
+     - -88.1 after global route and setup repair
+     - -10,487
+     - not finished
+     - 6,098
+     - not routed
+     - 26,720 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.

@@ -14,13 +14,16 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 
 Routed layout of run 06: the four pattern banks along the north edge with the
 verify lanes in the channels their pins face, the key and displacement
-macros in the south band. The design is routed but not clean.
+macros in the south band. The design is routed but not clean. Run 08 moved
+each displacement macro off its key macro to the top of the channel that the
+key macro faces (`runs/08_floorplan.png`), and has no detailed route yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -521.6 ps at SS in func mode (1,576 endpoints, TNS -153.1 ns), with no setup repair after global routing | run 06, 222ec3d |
+| Core clock at SS, flow estimate | 1.0 GHz | WNS -88.1 ps, TNS -10.5 ns, 138 endpoints after global routing and repair, not signed off | run 08, 6299fa5 |
 | Hold at FF | met | sign-off -11.1 ps at FF (8 endpoints) | run 06, 222ec3d |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 5a55db9 |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 5a55db9 |
@@ -32,7 +35,8 @@ macros in the south band. The design is routed but not clean.
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
 | Static IR drop | <= 3% per rail | VDD 4.70%, VSS 5.90%, bumps on a 50 um pitch per rail | run 06, 222ec3d |
 | DRC | clean | 58,987 violations left by the detailed router; the kit's deck fails 17 of 20 rule groups in the GDS | run 06, 222ec3d |
-| Cells | about 50,000, ceiling 100,000 | 67,155 synthesized, 89,080 after routing (without fill) | run 06, 222ec3d |
+| Cells | about 50,000, ceiling 100,000 | 67,155 synthesized, 89,080 after routing (without fill); 67,300 synthesized in run 08 | run 06, 222ec3d; run 08, 6299fa5 |
+| Global route overflow | none | 6,098 (7,641 in run 06) | run 08, 6299fa5 |
 
 ## What is closed and what is open
 
@@ -41,6 +45,7 @@ report, a review or a failing test, and is listed here with it.
 
 | Commit | Change | Reason |
 |---|---|---|
+| 4ea6a32 | a pattern read is captured one cycle later, two cycles after the lanes load the row, with an assertion that the row is unchanged in the cycle before its capture (a two-cycle path in `constraints/pme_func.sdc`) | sign-off's slack check: setup missed by 521.6 ps at SS on the 4:1 row select from the four lanes into the register block (run 06, `runs/06_first_gds.rst`) |
 | 7029796 | hit FIFO read pointers derived from the second pointers, constant candidate mask bits tied at the queue head, register state machine kept in its written encoding | sign-off's `rtl` check found 380 registers whose next states it could not match to the RTL, because synthesis had merged, removed or recoded them (run 05, `runs/05_pin_access.rst`) |
 
 Closed: the RTL of every unit at full size passes all twelve bench runs, the
@@ -58,23 +63,35 @@ corners and power. The scan flush passes on the final netlist (30 chains,
 Open:
 
 - Routing: run 06 reached GDS with a global route overflow of 7,641 (M4, M6
-  and M2, most of it in the south band around the key macros of group 3)
-  and a detailed route stopped after round 2 with 58,987 router
-  violations. Sign-off's routing (53,109 rule violations), DRC, LVS (692
-  shorts) and electrical checks fail on it. The floorplan has to give the south band and the bank row more
-  routing room before the router can finish.
-- Setup: the register block's capture of a 256-bit pattern row through a
-  4:1 select from the four lanes crosses the die, and misses by 521.6 ps at
-  SS on the routed layout. It needs a register stage or a proven multicycle
-  path. Setup repair after global routing did not converge on it and was
-  left out of run 06.
-- Hold: 8 endpoints miss by up to 11.1 ps at FF. In shift mode, paths from
-  rst_n to apb_pslverr and to the merge miss setup (sign-off's list in
-  `signoff/pending`).
-- IR drop: 4.70% on VDD and 5.90% on VSS against 3%, with the bumps on a
-  50 um pitch per rail. The grid above M6 needs more metal.
+  and M2, most of it in the south band over the key macros of group 3) and a
+  detailed route stopped after round 2 with 58,987 router violations.
+  Sign-off's routing (53,109 rule violations), DRC, LVS (692 shorts) and
+  electrical checks fail on it. Run 08 moved the displacement macros off the
+  key macro columns and held the hashers and window copies in the middle,
+  which brought the overflow to 6,098, still over the group 3 columns
+  (`runs/07_global_route.rst`, `runs/08_global_route.rst`). The south band
+  needs a floorplan in which the lookups do not sit behind a macro column
+  from the middle before the detailed router can finish.
+- Setup: the pattern row capture now has two cycles (commit 4ea6a32), so the
+  521.6 ps miss of run 06 has no path left. In run 08, repair after global
+  routing left WNS at -88.1 ps on 138 endpoints, most of them clock gate
+  enables in the lanes and the merge. No layout has been signed off since.
+- Hold: 8 endpoints missed by up to 11.1 ps at FF in run 06. Run 08's hold
+  repair after global routing with 15 ps in hand repeated passes without
+  gain and was stopped; the margin is now 10 ps.
+- Shift mode: run 06 timed paths from rst_n to apb_pslverr and to the merge.
+  The shift constraints now hold both resets inactive, as the tester does
+  while shifting; sign-off's sdc, constrained and exceptions checks pass with
+  them (on run 08's placed database), but no routed layout has been timed
+  with them yet.
+- IR drop: 4.70% on VDD and 5.90% on VSS against 3% in run 06, fed at single
+  points. The upper straps now stand at half their pitch (M7 5.4 um, M8 and
+  M9 12.5 um), each bump is a 16 um pad, and the bump rows reach both edges.
+  Run 06's layout with the new bump model read 3.03% and 3.83% (own
+  scratch run of sign-off's IR script, `runs/08_global_route.rst`); the new
+  grid has no sign-off figure yet, since run 08 was not routed.
 - Clocks: port skew up to 69.5 ps against 50 ps on pass-through rank 1, and
-  clock slew up to 111.7 ps against 60 ps on 66 pins at TT.
+  clock slew up to 111.7 ps against 60 ps on 66 pins at TT (run 06).
 - Run 06's full sign-off run ended SIGNOFF FAIL (21 checks passed; routing,
   IR drop, DRC, LVS, slack, clocks and electrical failed, `runs/signoff.csv`).
   Every miss stands in `signoff/pending` with its figure. The design is not
