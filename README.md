@@ -25,10 +25,10 @@ key macro faces (`runs/08_floorplan.png`), and has no detailed route yet.
 | Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -521.6 ps at SS in func mode (1,576 endpoints, TNS -153.1 ns), with no setup repair after global routing | run 06, 222ec3d |
 | Core clock at SS, flow estimate | 1.0 GHz | WNS -88.1 ps, TNS -10.5 ns, 138 endpoints after global routing and repair, not signed off | run 08, 6299fa5 |
 | Hold at FF | met | sign-off -11.1 ps at FF (8 endpoints) | run 06, 222ec3d |
-| Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 5a55db9 |
-| Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 5a55db9 |
-| Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 5a55db9 |
-| Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 5a55db9 |
+| Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 6299fa5 |
+| Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 6299fa5 |
+| Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 6299fa5 |
+| Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 6299fa5 |
 | Outline | 1.6:1, 52% start | 271.84 x 169.83 um, 52.0% | run 06, 222ec3d |
 | SLVT share of instances | <= 25% | 2.4% (1,954 of 82,123 cells, taps and fill left out) | run 06, 222ec3d |
 | Scan chains | <= 600 flops each | 30 chains, 317 to 539 flops | run 06, 222ec3d |
