@@ -632,7 +632,9 @@ east   ``pt_out_data``, ``pt_out_side``, in the upper half of the south band
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps
 that carry power only. Signals use M1 to M7. Over the SRAMs, whose supply pins
-are on M4, a macro grid on M5 connects them. The block is fed through its M9
+are on M4, a macro grid on M5 connects them. Its halo is the keep-out on the
+pin sides and one row less above and below each macro, so that the rail on
+the keep-out's edge gets its vias to M5. The block is fed through its M9
 straps, and static IR drop is analysed with feed points where the chip's bumps
 land, each rail on a 50 um pitch, not at each strap. Each bump is a 16 um
 pad that meets one strap of its rail. The limit is 3% per rail, with the

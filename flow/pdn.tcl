@@ -38,10 +38,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- SRAM grids -------------------------------------------------------------
 # The SRAM supply pins run across the macro on M4. M5 straps over each macro
-# pick them up and meet the core grid's M6. The halo equals the floorplan's
-# keep-out, so that no core strap or via stack stands beside the pins.
+# pick them up and meet the core grid's M6. On the pin sides the halo equals
+# the floorplan's keep-out, so that no core strap or via stack stands beside
+# the pins. Above and below it is one row less: with the full keep-out the
+# outer row's rail lay on the halo edge and got no via to M5, so 38 um of the
+# VSS rail under bank 0 was fed along M1 and M2 alone (7.38% drop, run 09).
 define_pdn_grid -name sram -macro -cells $::env(PME_MACROS) -voltage_domains CORE \
-    -halo {2.16 2.16 2.16 2.16}
+    -halo {2.16 1.89 2.16 1.89}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
