@@ -62,3 +62,57 @@ proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
 }
+
+# ---- corners ----------------------------------------------------------------
+# The stages after placement read the FF libraries beside the SS ones, one
+# scene each, so that hold is repaired at FF and setup at SS. The scenes must
+# exist before the platform's layer RC is set, which sizes its tables by
+# scene. The kit's RVT FF SIMPLE file is a link to another version and is
+# skipped.
+proc define_corner_scenes {} {
+    global platform stage_vts
+    set slow_libs {}
+    set fast_libs {}
+    foreach vt $stage_vts {
+        lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
+            if {[file type $lib] eq "link"} continue
+            read_liberty $lib
+            lappend fast_libs $lib
+        }
+    }
+    foreach macro $::env(PME_MACROS) {
+        lappend slow_libs $platform/lib/NLDM/$macro.lib
+        lappend fast_libs $platform/lib/NLDM/$macro.lib
+    }
+    define_scene slow -mode default -liberty $slow_libs
+    define_scene fast -mode default -liberty $fast_libs
+}
+
+# ---- port registers ---------------------------------------------------------
+# Both scenes together put inputs up to 13 ps later than sign-off does, one
+# corner at a time, so the registers that inputs load get extra hold margin.
+proc set_port_hold_margin {uncertainty} {
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {rst_n presetn test_mode scan_en}} { lappend data_inputs $port }
+    }
+    set clock_pins {}
+    foreach cell [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
+        lappend clock_pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
+    }
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+}
+
+# ---- fill -------------------------------------------------------------------
+proc place_fill {} {
+    global stage_vts
+    set fill_cells {}
+    foreach vt $stage_vts {
+        set tag [string map {VT ""} $vt]
+        lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}

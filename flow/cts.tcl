@@ -4,30 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# ---- fast corner ------------------------------------------------------------
-# common.tcl reads the slow libraries. The fast ones are read beside them and
-# each set becomes a scene, so that hold is repaired at FF while setup is
-# repaired at SS. The kit's RVT FF SIMPLE file is a link to another version,
-# so links are skipped to read that library once.
-set slow_libs {}
-set fast_libs {}
-foreach vt $stage_vts {
-    lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
-        if {[file type $lib] eq "link"} continue
-        read_liberty $lib
-        lappend fast_libs $lib
-    }
-}
-foreach macro $::env(PME_MACROS) {
-    lappend slow_libs $platform/lib/NLDM/$macro.lib
-    lappend fast_libs $platform/lib/NLDM/$macro.lib
-}
-
-# The scenes must exist before the platform's layer RC is set, which sizes
-# its tables by scene.
-define_scene slow -mode default -liberty $slow_libs
-define_scene fast -mode default -liberty $fast_libs
+# ---- corners ----------------------------------------------------------------
+define_corner_scenes
 open_stage stitch
 
 set block [ord::get_db_block]
@@ -151,15 +129,7 @@ report_worst_slack -min
 # and counts from that corner's own mean, which put inputs up to 13 ps earlier
 # at SS and FF. The registers that inputs load are therefore repaired against
 # 25 ps of hold uncertainty in place of 8.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {rst_n presetn test_mode scan_en}} { lappend data_inputs $port }
-}
-set port_clock_pins {}
-foreach cell [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
-    lappend port_clock_pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
-}
-set_clock_uncertainty -hold 25 $port_clock_pins
+set_port_hold_margin 25
 
 # ---- timing repair ----------------------------------------------------------
 # Setup is repaired with 25 ps in hand. The flow leaves scan_en free, and

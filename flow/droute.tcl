@@ -18,14 +18,7 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route
 check_antennas -report_file $reports/route_antennas.rpt
 
 # ---- fill -------------------------------------------------------------------
-set fill_cells {}
-foreach vt $stage_vts {
-    set tag [string map {VT ""} $vt]
-    lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+place_fill
 report_design_area
 
 save_stage route

@@ -4,25 +4,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# ---- fast corner ------------------------------------------------------------
-# As in cts.tcl: the FF libraries beside the SS ones, one scene each, defined
-# before the layer RC is set.
-set slow_libs {}
-set fast_libs {}
-foreach vt $stage_vts {
-    lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
-        if {[file type $lib] eq "link"} continue
-        read_liberty $lib
-        lappend fast_libs $lib
-    }
-}
-foreach macro $::env(PME_MACROS) {
-    lappend slow_libs $platform/lib/NLDM/$macro.lib
-    lappend fast_libs $platform/lib/NLDM/$macro.lib
-}
-define_scene slow -mode default -liberty $slow_libs
-define_scene fast -mode default -liberty $fast_libs
+# ---- corners ----------------------------------------------------------------
+define_corner_scenes
 
 # The constraints are read again once parasitics exist, because the register
 # that port delays count from is chosen as they are read.
@@ -43,15 +26,7 @@ set reports $build/reports
 # 15 ps of hold uncertainty in place of 8. With 25 ps, as after the tree, the
 # repair after global routing stalled for 20 minutes at -30 ps on the first
 # pass-through rank.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {rst_n presetn test_mode scan_en}} { lappend data_inputs $port }
-}
-set port_clock_pins {}
-foreach cell [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
-    lappend port_clock_pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
-}
-set_clock_uncertainty -hold 15 $port_clock_pins
+set_port_hold_margin 15
 
 # ---- global route -----------------------------------------------------------
 # set_layers keeps signals on M2 to M7 and the clock on M4 to M7, so M8 and M9
