@@ -121,7 +121,7 @@ lock,design,bench,mutants,coverage`, the flow through global placement with
 database, and `scripts/reset_check.sh`, a four-state Icarus simulation of
 the synthesized netlist in which no control output may be unknown after
 reset. `make place` builds through detailed placement and `make check`
-checks it; `make cts`, `make global_route`, `make route` and `make final` carry on to the GDS,
+checks it; `make cts`, `make global_route`, `make route`, `make post_route` (repair on extracted wires) and `make final` carry on to the GDS,
 `make views` writes the hand-off views, and `make signoff` rebuilds
 everything and runs the full sign-off with the project's own scripts
 (`scripts/check_targets.tcl`, the scan flush and the reset check).
