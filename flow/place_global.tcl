@@ -66,9 +66,9 @@ proc add_exclusive_fanin {members_name} {
     }
 }
 
-# Fills a fence with the registers that match the patterns and their
-# exclusive fan-in.
-proc fence {name x1 y1 x2 y2 patterns {type INCLUSIVE}} {
+# Fills a fence of one or more boxes with the registers that match the
+# patterns and their exclusive fan-in.
+proc fence {name boxes patterns {type INCLUSIVE}} {
     global block dbu
     set members {}
     foreach inst [$block getInsts] {
@@ -79,13 +79,18 @@ proc fence {name x1 y1 x2 y2 patterns {type INCLUSIVE}} {
         }
     }
     set registers [dict size $members]
-    if {$registers < 100} {
+    if {$registers < 50} {
         utl::error FLW 33 "fence $name matches only $registers registers"
     }
     add_exclusive_fanin members
 
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        set room [expr {$room + double($x2 - $x1) * ($y2 - $y1)}]
+    }
     $region setRegionType $type
     set group [odb::dbGroup_create $region $name]
     set area 0.0
@@ -94,10 +99,10 @@ proc fence {name x1 y1 x2 y2 patterns {type INCLUSIVE}} {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set fill [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]
-    puts [format "fence %s: %d registers, %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" \
+    set fill [expr {100.0 * $area / $room}]
+    puts [format "fence %s: %d registers, %d cells, %.0f um2, %.0f%% of %.0f um2 in %d boxes" \
         $name $registers [dict size $members] [expr {$area / $dbu / $dbu}] $fill \
-        [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+        [expr {$room / $dbu / $dbu}] [llength $boxes]]
     if {$fill > 65.0} {
         utl::error FLW 32 "fence $name is $fill% full"
     }
@@ -119,18 +124,19 @@ set y1 [expr {[[lindex $banks 0] yMin] - round(15.0 * $dbu)}]
 # placement blockage to every fence as fixed area, wherever it lies (run 09:
 # 1,610 um2 of half-density bands), so that room cannot be kept by blockages.
 set hold_room [expr {round(3.0 * $dbu)}]
-fence lanes_west [expr {[[lindex $banks 0] xMax] + $keepout + $hold_room}] $y1 \
-    [expr {[[lindex $banks 1] xMin] - $keepout - $hold_room}] $top \
+fence lanes_west [list [list [expr {[[lindex $banks 0] xMax] + $keepout + $hold_room}] $y1 \
+    [expr {[[lindex $banks 1] xMin] - $keepout - $hold_room}] $top]] \
     {fanout.lane_history0\\[* fanout.lane_tag0\\[* fanout.lane_gate0.* gen_bank\\[0\\].lane.* gen_bank\\[1\\].lane.*}
-fence lanes_east [expr {[[lindex $banks 2] xMax] + $keepout + $hold_room}] $y1 \
-    [expr {[[lindex $banks 3] xMin] - $keepout - $hold_room}] $top \
+fence lanes_east [list [list [expr {[[lindex $banks 2] xMax] + $keepout + $hold_room}] $y1 \
+    [expr {[[lindex $banks 3] xMin] - $keepout - $hold_room}] $top]] \
     {fanout.lane_history1\\[* fanout.lane_tag1\\[* fanout.lane_gate1.* gen_bank\\[2\\].lane.* gen_bank\\[3\\].lane.*}
 
 # The hashers and the window copies that feed them, with the XOR trees that
 # feed only them, are held in the middle of the south band, between the
-# group 3 key macros. Left free (run 06), some hashers went to the far half,
-# and the copies and hashes crossed the group 3 macros, where global routing
-# overflowed.
+# group 3 key macros and no higher than their tops. Left free (run 06), some
+# hashers went to the far half, and the copies and hashes crossed the group 3
+# macros, where global routing overflowed. Fenced up to the bank keep-out
+# (run 10), they filled 21% of their fence and crowded the rest of the band.
 set key_macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -139,33 +145,40 @@ foreach inst [$block getInsts] {
 }
 set key_macros [lmap {x inst} [lsort -stride 2 -integer -index 0 $key_macros] { set inst }]
 set key_walls  [lmap inst $key_macros { $inst getBBox }]
-fence hashers \
+fence hashers [list [list \
     [expr {[[lindex $key_walls 3] xMax] + $keepout}] [[$block getCoreArea] yMin] \
-    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $banks 0] yMin] - $keepout}] \
+    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $key_walls 3] yMax] + $keepout}]]] \
     {gen_group?*?.gen_offset?*?.hasher.* fanout.key_copies*}
 
-# Each lookup is held in the channel that its key macro's pins face, up to
-# the top of the key macros. Left free (run 08), the placer drew the west
-# lookups of groups 0 and 1 towards the hashers, behind the group 2 and 3
-# macros, and every macro pin net crossed those macros on M6. The placer
-# keeps every other cell out of a fence, so a fence full band high (run 10)
-# left the rest of the core too full to legalize.
+# Each lookup is held in a strip beside its key macro's pins, as high as the
+# macro and 4 um wide beyond the keep-out. Left free (run 08), the placer drew
+# the west lookups of groups 0 and 1 towards the hashers, behind the group 2
+# and 3 macros, and every macro pin net crossed those macros on M6. Fenced
+# across the whole channel (run 10), the lookups filled 5% of their fences,
+# which the placer keeps every other cell out of, and the rest of the band
+# was packed so densely that the detailed router stalled there at about
+# 20,000 violations.
 set band_bottom [[$block getCoreArea] yMin]
 set band_top    [expr {[[lindex $banks 0] yMin] - $keepout}]
-set channel     0
+set strip       [expr {round(4.0 * $dbu)}]
 foreach {west east} $key_macros {
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
         utl::error FLW 34 "key macros [$west getName] and [$east getName] do not face each other"
     }
-    set patterns {}
-    foreach inst [list $west $east] {
-        regexp {gen_group\\?\[(\d+)\\?\]\.gen_offset\\?\[(\d+)\\?\]} [$inst getName] -> group offset
-        lappend patterns "gen_group?${group}?.gen_offset?${offset}?.lookup.*"
+}
+foreach inst $key_macros {
+    regexp {gen_group\\?\[(\d+)\\?\]\.gen_offset\\?\[(\d+)\\?\]} [$inst getName] -> group offset
+    set box [$inst getBBox]
+    set strip_top [expr {[$box yMax] + $keepout}]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] + $keepout}]
+        set x2 [expr {$x1 + $strip}]
+    } else {
+        set x2 [expr {[$box xMin] - $keepout}]
+        set x1 [expr {$x2 - $strip}]
     }
-    fence lookups_$channel \
-        [expr {[[$west getBBox] xMax] + $keepout}] $band_bottom \
-        [expr {[[$east getBBox] xMin] - $keepout}] [expr {[[$east getBBox] yMax] + $keepout}] $patterns
-    incr channel
+    fence lookup_${group}_$offset [list [list $x1 $band_bottom $x2 $strip_top]] \
+        [list "gen_group?${group}?.gen_offset?${offset}?.lookup.*"]
 }
 
 # Each pass-through rank is held alone in the column between the core edge
@@ -174,9 +187,9 @@ foreach {west east} $key_macros {
 # pass-through bus.
 set west_end [expr {[[lindex $key_walls 0] xMin] - $keepout}]
 set east_end [expr {[[lindex $key_walls end] xMax] + $keepout}]
-fence rank_1 [[$block getCoreArea] xMin] $band_bottom $west_end $band_top \
+fence rank_1 [list [list [[$block getCoreArea] xMin] $band_bottom $west_end $band_top]] \
     {passthrough.rank1_*} EXCLUSIVE
-fence rank_2 $east_end $band_bottom [[$block getCoreArea] xMax] $band_top \
+fence rank_2 [list [list $east_end $band_bottom [[$block getCoreArea] xMax] $band_top]] \
     {passthrough.out_*} EXCLUSIVE
 
 # The arbiters of banks 1 and 2 gather at those banks' pins from the middle
