@@ -576,8 +576,9 @@ that grant and steering reach the bank address pins within one cycle.
 The south band holds the ingress and the history at the middle, above the
 packet stream pins. The offset 0 lookups are to the west and the offset 1
 lookups to the east. In each half the key macros stand in two facing pairs,
-each pair across a 30 um channel. Each lookup is held by a placement fence
-in a strip 4 um wide beside its key macro's pins and as high as the macro,
+each pair across a 30 um channel. The two lookups of a channel are held by a
+placement fence of two strips, each 6 um wide beside a key macro's pins and
+as high as the macro,
 and the hashers and the window copies that feed them by a fence in the middle
 of the band, between the group 3 key macros and no higher than them. Without
 a fence the placer draws the lookups of groups 0 and 1 towards the hashers,

@@ -79,7 +79,7 @@ proc fence {name boxes patterns {type INCLUSIVE}} {
         }
     }
     set registers [dict size $members]
-    if {$registers < 50} {
+    if {$registers < 100} {
         utl::error FLW 33 "fence $name matches only $registers registers"
     }
     add_exclusive_fanin members
@@ -150,35 +150,36 @@ fence hashers [list [list \
     [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $key_walls 3] yMax] + $keepout}]]] \
     {gen_group?*?.gen_offset?*?.hasher.* fanout.key_copies*}
 
-# Each lookup is held in a strip beside its key macro's pins, as high as the
-# macro and 4 um wide beyond the keep-out. Left free (run 08), the placer drew
-# the west lookups of groups 0 and 1 towards the hashers, behind the group 2
-# and 3 macros, and every macro pin net crossed those macros on M6. Fenced
-# across the whole channel (run 10), the lookups filled 5% of their fences,
-# which the placer keeps every other cell out of, and the rest of the band
-# was packed so densely that the detailed router stalled there at about
-# 20,000 violations.
+# The two lookups of a channel are held in strips beside their key macros'
+# pins, as high as the macros and 6 um wide beyond the keep-out. Left free
+# (run 08), the placer drew the west lookups of groups 0 and 1 towards the
+# hashers, behind the group 2 and 3 macros, and every macro pin net crossed
+# those macros on M6. Fenced across the whole channel (run 10), the lookups
+# filled 5% of their fences, which the placer keeps every other cell out of,
+# and the rest of the band was packed so densely that the detailed router
+# stalled there at about 20,000 violations. The placer charges the half-
+# density bands (257 um2) to every fence, so a fence of one 4 um strip
+# (181 um2) made it diverge (GPL-0305).
 set band_bottom [[$block getCoreArea] yMin]
 set band_top    [expr {[[lindex $banks 0] yMin] - $keepout}]
-set strip       [expr {round(4.0 * $dbu)}]
+set strip       [expr {round(6.0 * $dbu)}]
+set channel     0
 foreach {west east} $key_macros {
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
         utl::error FLW 34 "key macros [$west getName] and [$east getName] do not face each other"
     }
-}
-foreach inst $key_macros {
-    regexp {gen_group\\?\[(\d+)\\?\]\.gen_offset\\?\[(\d+)\\?\]} [$inst getName] -> group offset
-    set box [$inst getBBox]
-    set strip_top [expr {[$box yMax] + $keepout}]
-    if {[$inst getOrient] eq "MY"} {
-        set x1 [expr {[$box xMax] + $keepout}]
-        set x2 [expr {$x1 + $strip}]
-    } else {
-        set x2 [expr {[$box xMin] - $keepout}]
-        set x1 [expr {$x2 - $strip}]
+    set patterns {}
+    foreach inst [list $west $east] {
+        regexp {gen_group\\?\[(\d+)\\?\]\.gen_offset\\?\[(\d+)\\?\]} [$inst getName] -> group offset
+        lappend patterns "gen_group?${group}?.gen_offset?${offset}?.lookup.*"
     }
-    fence lookup_${group}_$offset [list [list $x1 $band_bottom $x2 $strip_top]] \
-        [list "gen_group?${group}?.gen_offset?${offset}?.lookup.*"]
+    set strip_top [expr {[[$east getBBox] yMax] + $keepout}]
+    set west_pins [expr {[[$west getBBox] xMax] + $keepout}]
+    set east_pins [expr {[[$east getBBox] xMin] - $keepout}]
+    fence lookups_$channel [list \
+        [list $west_pins $band_bottom [expr {$west_pins + $strip}] $strip_top] \
+        [list [expr {$east_pins - $strip}] $band_bottom $east_pins $strip_top]] $patterns
+    incr channel
 }
 
 # Each pass-through rank is held alone in the column between the core edge
