@@ -580,12 +580,11 @@ each pair across a 30 um channel. The two lookups of a channel are held by a
 placement fence of two strips, each 6 um wide beside a key macro's pins and
 as high as the macro,
 and the hashers and the window copies that feed them by a fence in the middle
-of the band, between the group 3 key macros and no higher than them. Without
+of the band, between the group 3 key macros and up to the banks' keep-out. Without
 a fence the placer draws the lookups of groups 0 and 1 towards the hashers,
 behind the group 2 and 3 key macros, and their macro pin nets cross those
-macros on M6. The rest of each channel, and the band above the key macros,
-is open to the queues and the other units, since the placer keeps every
-non-member out of a fence. Candidates are registered beside the key macros at
+macros on M6. The rest of each channel is open to the queues and the other
+units, since the placer keeps every non-member out of a fence. Candidates are registered beside the key macros at
 edge 6 and travel north to the queues in the next cycle, and the two lane
 history copies travel north to the two lane channels.
 

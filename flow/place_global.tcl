@@ -133,10 +133,12 @@ fence lanes_east [list [list [expr {[[lindex $banks 2] xMax] + $keepout + $hold_
 
 # The hashers and the window copies that feed them, with the XOR trees that
 # feed only them, are held in the middle of the south band, between the
-# group 3 key macros and no higher than their tops. Left free (run 06), some
-# hashers went to the far half, and the copies and hashes crossed the group 3
-# macros, where global routing overflowed. Fenced up to the bank keep-out
-# (run 10), they filled 21% of their fence and crowded the rest of the band.
+# group 3 key macros. Left free (run 06), some hashers went to the far half,
+# and the copies and hashes crossed the group 3 macros, where global routing
+# overflowed. The fence reaches the bank keep-out: held below the tops of the
+# key macros (run 11), the hashes to the east lookups crossed the group 3
+# macro on M6, the only free horizontal layer there, and global routing
+# overflowed 168 beside it.
 set key_macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -147,7 +149,7 @@ set key_macros [lmap {x inst} [lsort -stride 2 -integer -index 0 $key_macros] { 
 set key_walls  [lmap inst $key_macros { $inst getBBox }]
 fence hashers [list [list \
     [expr {[[lindex $key_walls 3] xMax] + $keepout}] [[$block getCoreArea] yMin] \
-    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $key_walls 3] yMax] + $keepout}]]] \
+    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $banks 0] yMin] - $keepout}]]] \
     {gen_group?*?.gen_offset?*?.hasher.* fanout.key_copies*}
 
 # The two lookups of a channel are held in strips beside their key macros'
