@@ -111,6 +111,15 @@ once it is.
      - 245
      - not routed
      - 26,315 after the tree
+   * - `11 <11_lookup_strips.rst>`_
+     - f193cf9
+     - repair after global route (stopped in hold repair)
+     - +0.08 after global route and setup repair
+     - 0
+     - -14.8 ps when stopped
+     - 677
+     - not routed
+     - 26,397 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
