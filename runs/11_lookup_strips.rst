@@ -65,9 +65,11 @@ A quarter of the overflow (168 of 677 in one 20 um square, 337 in the
 column) stands beside and over the group 3 key macro of offset 1, at x 160
 to 180 um and y 0 to 60 um. The congestion report lists horizontal overflow
 over the macro, where M1 to M4 are blocked and M6 is the only free
-horizontal layer, on nets of the fan-out and the hashes. Held below the key
-macro tops, the hashers send every hash to the east lookups across that
-macro, where run 10's taller fence let them pass above it.
+horizontal layer, on fan-out history nets and unnamed logic nets. The likely
+cause is the lowered hashers fence: held below the key macro tops, the
+hashers and the history copies beside them reach the east half across that
+macro, where run 10's taller fence let those nets pass above it. Run 12
+tests this.
 
 The hold repair after global routing stalled at -14.8 ps on
 ``regs.response_high[145]/SI`` for over ten minutes, and the run was
