@@ -578,7 +578,8 @@ packet stream pins. The offset 0 lookups are to the west and the offset 1
 lookups to the east. In each half the key macros stand in two facing pairs,
 each pair across a 30 um channel. The two lookups of a channel are held by a
 placement fence of two strips, each 6 um wide beside a key macro's pins and
-as high as the macro,
+as high as the macro, and of the gap between the pin sides of the channel's
+two displacement macros,
 and the hashers and the window copies that feed them by a fence in the middle
 of the band, between the group 3 key macros and up to the banks' keep-out. Without
 a fence the placer draws the lookups of groups 0 and 1 towards the hashers,

@@ -161,7 +161,10 @@ fence hashers [list [list \
 # and the rest of the band was packed so densely that the detailed router
 # stalled there at about 20,000 violations. The placer charges the half-
 # density bands (257 um2) to every fence, so a fence of one 4 um strip
-# (181 um2) made it diverge (GPL-0305).
+# (181 um2) made it diverge (GPL-0305). The fence also spans the gap between
+# the pin sides of the channel's two displacement macros, where the other
+# units would otherwise leave no room for hold buffers (run 12: 6.1 um2 for
+# the 8.5 that the floorplan check asks beside each group 0 macro).
 set band_bottom [[$block getCoreArea] yMin]
 set band_top    [expr {[[lindex $banks 0] yMin] - $keepout}]
 set strip       [expr {round(6.0 * $dbu)}]
@@ -178,9 +181,13 @@ foreach {west east} $key_macros {
     set strip_top [expr {[[$east getBBox] yMax] + $keepout}]
     set west_pins [expr {[[$west getBBox] xMax] + $keepout}]
     set east_pins [expr {[[$east getBBox] xMin] - $keepout}]
+    set west_disp [[$block findInst [string map {key_table disp_table} [$west getName]]] getBBox]
+    set east_disp [[$block findInst [string map {key_table disp_table} [$east getName]]] getBBox]
     fence lookups_$channel [list \
         [list $west_pins $band_bottom [expr {$west_pins + $strip}] $strip_top] \
-        [list [expr {$east_pins - $strip}] $band_bottom $east_pins $strip_top]] $patterns
+        [list [expr {$east_pins - $strip}] $band_bottom $east_pins $strip_top] \
+        [list [expr {[$west_disp xMax] + $keepout}] [$west_disp yMin] \
+              [expr {[$east_disp xMin] - $keepout}] [$west_disp yMax]]] $patterns
     incr channel
 }
 
