@@ -576,16 +576,14 @@ that grant and steering reach the bank address pins within one cycle.
 The south band holds the ingress and the history at the middle, above the
 packet stream pins. The offset 0 lookups are to the west and the offset 1
 lookups to the east. In each half the key macros stand in two facing pairs,
-each pair across a 30 um channel. The two lookups of a channel are held by a
-placement fence of two strips, each 6 um wide beside a key macro's pins and
-as high as the macro, and of the gap between the pin sides of the channel's
-two displacement macros,
-and the hashers and the window copies that feed them by a fence in the middle
-of the band, between the group 3 key macros and up to the banks' keep-out. Without
-a fence the placer draws the lookups of groups 0 and 1 towards the hashers,
-behind the group 2 and 3 key macros, and their macro pin nets cross those
-macros on M6. The rest of each channel is open to the queues and the other
-units, since the placer keeps every non-member out of a fence. Candidates are registered beside the key macros at
+each pair across a 30 um channel that holds its lookups, and the hashers and
+the window copies that feed them are held in the middle of the band, between
+the group 3 key macros. Both are held by placement fences. Without a fence
+the placer draws the lookups of groups 0 and 1 towards the hashers, behind the
+group 2 and 3 key macros, and their macro pin nets cross those macros on M6.
+Every cell is padded by one site on each side in global placement and on one
+side in legalization, to leave pin access room where the band above the key
+macros is full. Candidates are registered beside the key macros at
 edge 6 and travel north to the queues in the next cycle, and the two lane
 history copies travel north to the two lane channels.
 

@@ -37,6 +37,8 @@ set_case_analysis 0 [get_ports test_mode]
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE_CELLS)
 
+# One free site beside each cell, as in global placement.
+set_placement_padding -global -right 1
 detailed_placement
 
 # ---- timing repair ----------------------------------------------------------

@@ -66,9 +66,9 @@ proc add_exclusive_fanin {members_name} {
     }
 }
 
-# Fills a fence of one or more boxes with the registers that match the
-# patterns and their exclusive fan-in.
-proc fence {name boxes patterns {type INCLUSIVE}} {
+# Fills a fence with the registers that match the patterns and their
+# exclusive fan-in.
+proc fence {name x1 y1 x2 y2 patterns {type INCLUSIVE}} {
     global block dbu
     set members {}
     foreach inst [$block getInsts] {
@@ -85,12 +85,7 @@ proc fence {name boxes patterns {type INCLUSIVE}} {
     add_exclusive_fanin members
 
     set region [odb::dbRegion_create $block $name]
-    set room 0.0
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        odb::dbBox_create $region $x1 $y1 $x2 $y2
-        set room [expr {$room + double($x2 - $x1) * ($y2 - $y1)}]
-    }
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
     $region setRegionType $type
     set group [odb::dbGroup_create $region $name]
     set area 0.0
@@ -99,10 +94,10 @@ proc fence {name boxes patterns {type INCLUSIVE}} {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set fill [expr {100.0 * $area / $room}]
-    puts [format "fence %s: %d registers, %d cells, %.0f um2, %.0f%% of %.0f um2 in %d boxes" \
+    set fill [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]
+    puts [format "fence %s: %d registers, %d cells, %.0f um2, %.0f%% of %.1f x %.1f um" \
         $name $registers [dict size $members] [expr {$area / $dbu / $dbu}] $fill \
-        [expr {$room / $dbu / $dbu}] [llength $boxes]]
+        [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
     if {$fill > 65.0} {
         utl::error FLW 32 "fence $name is $fill% full"
     }
@@ -124,21 +119,18 @@ set y1 [expr {[[lindex $banks 0] yMin] - round(15.0 * $dbu)}]
 # placement blockage to every fence as fixed area, wherever it lies (run 09:
 # 1,610 um2 of half-density bands), so that room cannot be kept by blockages.
 set hold_room [expr {round(3.0 * $dbu)}]
-fence lanes_west [list [list [expr {[[lindex $banks 0] xMax] + $keepout + $hold_room}] $y1 \
-    [expr {[[lindex $banks 1] xMin] - $keepout - $hold_room}] $top]] \
+fence lanes_west [expr {[[lindex $banks 0] xMax] + $keepout + $hold_room}] $y1 \
+    [expr {[[lindex $banks 1] xMin] - $keepout - $hold_room}] $top \
     {fanout.lane_history0\\[* fanout.lane_tag0\\[* fanout.lane_gate0.* gen_bank\\[0\\].lane.* gen_bank\\[1\\].lane.*}
-fence lanes_east [list [list [expr {[[lindex $banks 2] xMax] + $keepout + $hold_room}] $y1 \
-    [expr {[[lindex $banks 3] xMin] - $keepout - $hold_room}] $top]] \
+fence lanes_east [expr {[[lindex $banks 2] xMax] + $keepout + $hold_room}] $y1 \
+    [expr {[[lindex $banks 3] xMin] - $keepout - $hold_room}] $top \
     {fanout.lane_history1\\[* fanout.lane_tag1\\[* fanout.lane_gate1.* gen_bank\\[2\\].lane.* gen_bank\\[3\\].lane.*}
 
 # The hashers and the window copies that feed them, with the XOR trees that
 # feed only them, are held in the middle of the south band, between the
 # group 3 key macros. Left free (run 06), some hashers went to the far half,
 # and the copies and hashes crossed the group 3 macros, where global routing
-# overflowed. The fence reaches the bank keep-out: held below the tops of the
-# key macros (run 11), the hashes to the east lookups crossed the group 3
-# macro on M6, the only free horizontal layer there, and global routing
-# overflowed 168 beside it.
+# overflowed.
 set key_macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -147,27 +139,19 @@ foreach inst [$block getInsts] {
 }
 set key_macros [lmap {x inst} [lsort -stride 2 -integer -index 0 $key_macros] { set inst }]
 set key_walls  [lmap inst $key_macros { $inst getBBox }]
-fence hashers [list [list \
+fence hashers \
     [expr {[[lindex $key_walls 3] xMax] + $keepout}] [[$block getCoreArea] yMin] \
-    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $banks 0] yMin] - $keepout}]]] \
+    [expr {[[lindex $key_walls 4] xMin] - $keepout}] [expr {[[lindex $banks 0] yMin] - $keepout}] \
     {gen_group?*?.gen_offset?*?.hasher.* fanout.key_copies*}
 
-# The two lookups of a channel are held in strips beside their key macros'
-# pins, as high as the macros and 6 um wide beyond the keep-out. Left free
-# (run 08), the placer drew the west lookups of groups 0 and 1 towards the
-# hashers, behind the group 2 and 3 macros, and every macro pin net crossed
-# those macros on M6. Fenced across the whole channel (run 10), the lookups
-# filled 5% of their fences, which the placer keeps every other cell out of,
-# and the rest of the band was packed so densely that the detailed router
-# stalled there at about 20,000 violations. The placer charges the half-
-# density bands (257 um2) to every fence, so a fence of one 4 um strip
-# (181 um2) made it diverge (GPL-0305). The fence also spans the gap between
-# the pin sides of the channel's two displacement macros, where the other
-# units would otherwise leave no room for hold buffers (run 12: 6.1 um2 for
-# the 8.5 that the floorplan check asks beside each group 0 macro).
+# Each lookup is held in the channel that its key macro's pins face, up to
+# the top of the key macros. Left free (run 08), the placer drew the west
+# lookups of groups 0 and 1 towards the hashers, behind the group 2 and 3
+# macros, and every macro pin net crossed those macros on M6. The placer
+# keeps every other cell out of a fence, so a fence full band high (run 10)
+# left the rest of the core too full to legalize.
 set band_bottom [[$block getCoreArea] yMin]
 set band_top    [expr {[[lindex $banks 0] yMin] - $keepout}]
-set strip       [expr {round(6.0 * $dbu)}]
 set channel     0
 foreach {west east} $key_macros {
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
@@ -178,16 +162,9 @@ foreach {west east} $key_macros {
         regexp {gen_group\\?\[(\d+)\\?\]\.gen_offset\\?\[(\d+)\\?\]} [$inst getName] -> group offset
         lappend patterns "gen_group?${group}?.gen_offset?${offset}?.lookup.*"
     }
-    set strip_top [expr {[[$east getBBox] yMax] + $keepout}]
-    set west_pins [expr {[[$west getBBox] xMax] + $keepout}]
-    set east_pins [expr {[[$east getBBox] xMin] - $keepout}]
-    set west_disp [[$block findInst [string map {key_table disp_table} [$west getName]]] getBBox]
-    set east_disp [[$block findInst [string map {key_table disp_table} [$east getName]]] getBBox]
-    fence lookups_$channel [list \
-        [list $west_pins $band_bottom [expr {$west_pins + $strip}] $strip_top] \
-        [list [expr {$east_pins - $strip}] $band_bottom $east_pins $strip_top] \
-        [list [expr {[$west_disp xMax] + $keepout}] [$west_disp yMin] \
-              [expr {[$east_disp xMin] - $keepout}] [$west_disp yMax]]] $patterns
+    fence lookups_$channel \
+        [expr {[[$west getBBox] xMax] + $keepout}] $band_bottom \
+        [expr {[[$east getBBox] xMin] - $keepout}] [expr {[[$east getBBox] yMax] + $keepout}] $patterns
     incr channel
 }
 
@@ -197,9 +174,9 @@ foreach {west east} $key_macros {
 # pass-through bus.
 set west_end [expr {[[lindex $key_walls 0] xMin] - $keepout}]
 set east_end [expr {[[lindex $key_walls end] xMax] + $keepout}]
-fence rank_1 [list [list [[$block getCoreArea] xMin] $band_bottom $west_end $band_top]] \
+fence rank_1 [[$block getCoreArea] xMin] $band_bottom $west_end $band_top \
     {passthrough.rank1_*} EXCLUSIVE
-fence rank_2 [list [list $east_end $band_bottom [[$block getCoreArea] xMax] $band_top]] \
+fence rank_2 $east_end $band_bottom [[$block getCoreArea] xMax] $band_top \
     {passthrough.out_*} EXCLUSIVE
 
 # The arbiters of banks 1 and 2 gather at those banks' pins from the middle
@@ -229,6 +206,15 @@ set density [expr {min(0.9, [gpl::get_global_placement_uniform_density] + 0.2)}]
 # Once the two fences had reached 0.1, the rest of the core diverged (run 06:
 # wire length up fivefold, overflow from 0.19 back to 0.43). Run 05 kept its
 # snapshot at 0.19 in the same way and met timing after legalization.
+#
+# Each cell is padded by one site on either side. Run 10 packed the band
+# above the key macros to the target density, and the detailed router
+# stalled there at 19,794 violations, most of them end-of-line keep-out and
+# shorts on M2 to M4 between neighbouring cells' pins. Narrower lookup fences
+# that opened the lower channels instead (runs 11 and 12) sent the queues'
+# wires across the key macros, where only M6 runs west to east, and global
+# routing overflowed 677 and 825 against run 10's 245.
+set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $density -overflow 0.2
 
 global_connect
