@@ -120,6 +120,15 @@ once it is.
      - 677
      - not routed
      - 26,397 after the tree
+   * - `12 <12_hashers_tall.rst>`_
+     - fb40818
+     - global route (stopped in repair)
+     - -288.9 before repair
+     - -39,197
+     - +1.0 ps after the tree
+     - 825
+     - not routed
+     - 26,563 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
