@@ -78,22 +78,30 @@ and the rest::
 The overflow after repair is the sum of the last incremental route's
 congestion report.
 
-The detailed route (two rounds, ``flow/droute.tcl``) was started on this
-database. Its round 0 left 114,264 violations, against 227,813 in run 09,
-most of them end-of-line keep-out and shorts on M2 to M4::
+The detailed route (``flow/droute.tcl``) was first run for up to 30 rounds
+at 14 threads (4910a50). Its rounds took 12 to 15 minutes each and slowed
+in their gain::
+
+    round       0        1        2        3        4        5
+    violations  114,264  62,438   60,018   30,620   23,283   19,794
+
+It was stopped in round 6, since at that pace 30 rounds would have taken
+about six hours more. Most of what round 5 left lay in the upper half of the south band
+and in the middle column between banks 1 and 2, where run 10's placement is
+densest (``runs/11_lookup_strips.rst``). Round 0's largest classes were
+end-of-line keep-out and shorts on M2 to M4::
 
     Viol/Layer     M2     M3     M4
     Short       12555   5265   5042
     eolKeepOut  23767   9042  12549
 
-Round 1 was running, at 98,116 violations 30% of the way through, when
-these records were written.
+The route was then run again at 8 threads with ROUTE_ROUNDS=6 (da43b7b on
+this run's branch), and its rounds gave the same counts.
 
 4 Next
 ======
 
-Run 10's detailed route needs more than two rounds now that the global
-route is nearly clean, and then sign-off. The hold repair spent
-over twenty minutes on a single endpoint in both runs 09 and 10. The VSS
-drop of run 09 at the west end of the row under bank 0 needs a look at the
-rail's connections there.
+The placement is too dense above the key macros for the detailed router.
+Runs 11 and 12 opened the lower channels to the other logic, and run 13
+pads every cell instead. The VSS drop of run 09 at the west end of the row
+under bank 0 was traced to a rail with no via to M5 (c3efab7).

@@ -16,8 +16,9 @@ Routed layout of run 09: the four pattern banks along the north edge with the
 verify lanes in the channels their pins face, the key and displacement
 macros in the south band. The detailed route is far from clean. Run 10 keeps
 the candidate queues out of the edge columns and reached a global route
-overflow of 245 (against 4,129 in run 09), but has no finished detailed
-route yet.
+overflow of 245 (against 4,129 in run 09), but its detailed router stalled
+near 19,800 violations in the dense band above the key macros. Runs 11 to 13
+work on that placement.
 
 ## Targets and results
 
@@ -37,7 +38,8 @@ route yet.
 | Static IR drop | <= 3% per rail | VDD 2.03%, VSS 7.38% at one point at the west end of the row under bank 0 (VSS average 0.67%), 16 um bumps on a 50 um pitch per rail | run 09, 2c7ef13 |
 | DRC | clean | 190,070 violations left by the detailed router after round 2 (run 09, deck not run); the kit's deck failed 17 of 20 rule groups in run 06's GDS | run 09, 2c7ef13; run 06, 222ec3d |
 | Cells | about 50,000, ceiling 100,000 | 67,155 synthesized, 89,080 after routing (without fill); 67,300 synthesized in run 08 | run 06, 222ec3d; run 08, 6299fa5 |
-| Global route overflow | none | 245 after the tree (4,129 in run 09) | run 10, 75e6d50 |
+| Global route overflow | none | 245 after the tree (4,129 in run 09); 677 and 825 with the lookup strips of runs 11 and 12 | run 10, 75e6d50; run 11, f193cf9; run 12, fb40818 |
+| Detailed route | no violation | 19,794 router violations after round 5, then stopped (run 09: 190,070 after round 2) | run 10, 4910a50 |
 
 ## What is closed and what is open
 
@@ -71,11 +73,16 @@ Open:
   4,129 after the tree, and the detailed router left 190,070 violations
   after round 2 (`runs/09_lookups_fenced.rst`). Run 10 fences each
   pass-through rank alone into its edge column, and its global route
-  overflowed 245 (`runs/10_edge_columns.rst`). Its detailed route had left
-  114,264 violations after round 0 (run 09: 227,813) and had not finished
-  when these figures were taken. DRC and LVS have
-  not been run on any layout since run 06, whose route was stopped with
-  58,987 router violations.
+  overflowed 245 (`runs/10_edge_columns.rst`). Its detailed router then
+  gained less with each round and left 19,794 violations after round 5,
+  most of them end-of-line keep-out and shorts on M2 to M4 in the band above
+  the key macros, which the lookup fences, 5% full, left densely packed.
+  Lookup fences cut to strips at the key macro pins gave an even placement
+  but sent wires across the key macros, and global routing overflowed 677
+  and 825 (`runs/11_lookup_strips.rst`, `runs/12_hashers_tall.rst`). Run 13
+  returns to run 10's fences and pads every cell by a site on each side.
+  DRC and LVS have not been run on any layout since run 06, whose route was
+  stopped with 58,987 router violations.
 - Setup: sign-off on run 09 missed by 781.6 ps at SS (1,332 endpoints), on
   paths between the lookups, the queues and the watermark that the queues'
   places stretched across the die. Run 10 ended its global-route stage at
@@ -89,9 +96,20 @@ Open:
   2 endpoints missed setup by up to 40.4 ps at SS.
 - IR drop: on run 09, VDD 2.03% and VSS 7.38% against 3%. The VSS figure
   is one point at the west end of the row under bank 0, where the average
-  VSS drop is 0.67%. It has not been traced.
+  VSS drop is 0.67%. The rail of the row at the edge of the bank's keep-out
+  had no via to M5 for 38 um, because it lay on the edge of the SRAM grid's
+  halo. From c3efab7 the halo is one row short of the keep-out above and
+  below each macro. On the power grid stage of that commit every rail has a
+  via to M5 within 6 um (two rails did not before), measured by a one-off
+  script; the drop has not been analysed on a routed layout with the fix.
 - Clocks: port skew up to 88.3 ps against 50 ps at SS, and clock slew up to
-  127.3 ps against 60 ps on 148 pins at TT (run 09).
+  127.3 ps against 60 ps on 148 pins at TT (run 09). Of the 72 port
+  registers more than 50 ps from the mean arrival in run 09, 68 are
+  pass-through rank flops in the edge columns, all late (read from
+  sign-off's timing tables by a one-off script).
+- Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
+  capacitance on extracted wires and reroutes only the changed nets, between
+  detailed routing and the final views. It has not yet run on a layout.
 - Run 09's sign-off run covered the layout and timing checks without drc
   and lvs; run 06's full run ended SIGNOFF FAIL. Every miss stands in
   `signoff/pending` with its figure. The design is not signed off.
