@@ -129,6 +129,15 @@ once it is.
      - 825
      - not routed
      - 26,563 after the tree
+   * - `13 <13_cell_padding.rst>`_
+     - 3d232ed
+     - global route (repair running)
+     - -307.4 before repair
+     - -16,588
+     - +0.1 ps after the tree
+     - 278
+     - not routed
+     - 26,300 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
