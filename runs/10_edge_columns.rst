@@ -1,10 +1,11 @@
-================================
+==================================
 10 Edge columns kept for the ranks
-================================
+==================================
 
-This run took the RTL of 7499ff6 with the stage scripts of 75e6d50. It
-reached the end of the repair that follows global routing; its detailed
-route had not finished when these records were written.
+This run took the RTL of 7499ff6 with the stage scripts of 75e6d50 up to
+global routing. Its detailed route ran seven rounds (da43b7b), and its
+final views and GDS were written straight from that route (5318063, on this
+run's branch). Sign-off then ran without routing, drc and lvs.
 
 1 Cause
 =======
@@ -96,12 +97,42 @@ end-of-line keep-out and shorts on M2 to M4::
     eolKeepOut  23767   9042  12549
 
 The route was then run again at 8 threads with ROUTE_ROUNDS=6 (da43b7b on
-this run's branch), and its rounds gave the same counts.
+this run's branch). Its rounds gave the same counts, and round 6 ended at
+18,268 violations, 2,943 of them end-of-line keep-out on M2.
+
+Sign-off on that layout (``--only`` placement, macros, grid, power, ir,
+corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions) ended SIGNOFF FAIL. Against run 09:
+
+=================================  ==================  ==================
+Sign-off figure                    Run 09              Run 10
+=================================  ==================  ==================
+setup, func, SS                    -781.6 ps           -144.7 ps
+  endpoints / total                1,332 / 83.4 ns     398 / 13.6 ns
+hold, FF                           -42.4 ps            +0.16 ps
+setup, shift, SS                   -40.4 ps            +89.1 ps
+output setup, func, SS             -199.7 ps           met
+slew pins over 0.32 ns at SS       1,930               1,425
+capacitance pins over the limit    3                   0
+IR drop VSS / VDD                  7.38% / 2.03%       3.80% / met
+port skew at SS                    88.3 ps (72 regs)   63.1 ps (4 regs)
+clock slew at TT                   127.3 ps (148)      160.5 ps (47)
+=================================  ==================  ==================
+
+The worst setup path runs from ``gen_queue[4].queue.head[18]`` to
+``watermark_unit.oldest_pending_tag[2]``. The VSS drop is the same rail as
+run 09's, at its other end: (269.5, 82.08), under bank 3. The worst port
+register, ``fanout.key_copies[68]``, is the last flop of scan chain 12,
+which drives ``scan_out[12]``. Placement, macros, grid, parasitics, corners,
+power, sdc, constrained and exceptions passed.
+
 
 4 Next
 ======
 
 The placement is too dense above the key macros for the detailed router.
+Scan chains should end on flops near the mean clock arrival, and the
+queue heads' clock slew needs a look at their gated branches.
 Runs 11 and 12 opened the lower channels to the other logic, and run 13
 pads every cell instead. The VSS drop of run 09 at the west end of the row
 under bank 0 was traced to a rail with no via to M5 (c3efab7).

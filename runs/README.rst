@@ -103,13 +103,13 @@ once it is.
      - 190,070 router violations
      - 26,291 after the tree
    * - `10 <10_edge_columns.rst>`_
-     - 75e6d50
-     - repair after global route
-     - -37.2 after global route and repair
-     - -228
-     - -2.0 ps after global route
+     - 75e6d50 [5]
+     - GDS, sign-off without routing, drc and lvs
+     - -144.7 at sign-off (func, SS)
+     - -13,570
+     - +0.16 ps at FF
      - 245
-     - not routed
+     - 18,268 router violations
      - 26,315 after the tree
    * - `11 <11_lookup_strips.rst>`_
      - f193cf9
@@ -149,3 +149,7 @@ run 01, whose RTL still had 24 scan ports.
 
 [4] Run 09 took the stage scripts of b1b6ab2 up to global routing, and the
 detailed route of 2c7ef13 (two rounds).
+
+[5] Run 10 took the stage scripts of 75e6d50 up to global routing, the
+detailed route of da43b7b (seven rounds) and the final views of 5318063,
+both on the run's own branch, merged into the history.

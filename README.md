@@ -10,23 +10,21 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 09](runs/09_final.png)
+![routed layout of run 10](runs/10_final.png)
 
-Routed layout of run 09: the four pattern banks along the north edge with the
+Routed layout of run 10: the four pattern banks along the north edge with the
 verify lanes in the channels their pins face, the key and displacement
-macros in the south band. The detailed route is far from clean. Run 10 keeps
-the candidate queues out of the edge columns and reached a global route
-overflow of 245 (against 4,129 in run 09), but its detailed router stalled
-near 19,800 violations in the dense band above the key macros. Runs 11 to 13
-work on that placement.
+macros in the south band, the pass-through ranks in the edge columns. The
+detailed route is not clean: the router left 18,268 violations after seven
+rounds in the dense band above the key macros. Runs 11 to 13 work on that
+placement.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -781.6 ps at SS in func mode (1,332 endpoints, TNS -83.4 ns), with the queues spread into the edge columns | run 09, 2c7ef13 |
-| Core clock at SS, flow estimate | 1.0 GHz | WNS -37.2 ps, TNS -0.23 ns, hold -2.0 ps at FF after global routing and repair, on global-route parasitics, not signed off | run 10, 75e6d50 |
-| Hold at FF | met | sign-off -42.4 ps at FF (15 endpoints, bank 1 address pins) | run 09, 2c7ef13 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -144.7 ps at SS in func mode (398 endpoints, TNS -13.6 ns), worst from a queue head to the watermark unit | run 10, 75e6d50 (route da43b7b) |
+| Hold at FF | met | sign-off +0.16 ps at FF in both modes | run 10, 75e6d50 (route da43b7b) |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 6299fa5 |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 6299fa5 |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 6299fa5 |
@@ -35,11 +33,13 @@ work on that placement.
 | SLVT share of instances | <= 25% | 2.4% (1,954 of 82,123 cells, taps and fill left out) | run 06, 222ec3d |
 | Scan chains | <= 600 flops each | 30 chains, 317 to 539 flops | run 06, 222ec3d |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
-| Static IR drop | <= 3% per rail | VDD 2.03%, VSS 7.38% at one point at the west end of the row under bank 0 (VSS average 0.67%), 16 um bumps on a 50 um pitch per rail | run 09, 2c7ef13 |
-| DRC | clean | 190,070 violations left by the detailed router after round 2 (run 09, deck not run); the kit's deck failed 17 of 20 rule groups in run 06's GDS | run 09, 2c7ef13; run 06, 222ec3d |
+| Static IR drop | <= 3% per rail | VDD met, VSS 3.80% at one point at the east end of the row under bank 3 (run 09: 7.38% at the west end), 16 um bumps on a 50 um pitch per rail | run 10, 75e6d50 |
+| DRC | clean | not run since run 06, whose GDS failed 17 of 20 rule groups of the kit's deck; run 10's router left 18,268 violations | run 06, 222ec3d; run 10 |
 | Cells | about 50,000, ceiling 100,000 | 67,155 synthesized, 89,080 after routing (without fill); 67,300 synthesized in run 08 | run 06, 222ec3d; run 08, 6299fa5 |
-| Global route overflow | none | 245 after the tree (4,129 in run 09); 677 and 825 with the lookup strips of runs 11 and 12 | run 10, 75e6d50; run 11, f193cf9; run 12, fb40818 |
-| Detailed route | no violation | 19,794 router violations after round 5, then stopped (run 09: 190,070 after round 2) | run 10, 4910a50 |
+| Port skew at SS | <= 50 ps from the mean | 63.1 ps, 4 of 1,151 port registers, worst at a scan chain end | run 10, 75e6d50 |
+| Clock slew at TT | <= 60 ps | 160.5 ps on 47 clock pins of the candidate queues | run 10, 75e6d50 |
+| Global route overflow | none | 245 after the tree (4,129 in run 09); 677 and 825 with the lookup strips of runs 11 and 12; 278 with cell padding | run 10, 75e6d50; run 11, f193cf9; run 12, fb40818; run 13, 3d232ed |
+| Detailed route | no violation | 18,268 router violations after round 6 (run 09: 190,070 after round 2) | run 10, da43b7b |
 
 ## What is closed and what is open
 
@@ -60,9 +60,10 @@ sign-off run passes lock, design, bench, coverage, mutants, size, the bench
 on the synthesized and the final netlist (from three random starts and from
 all ones), equivalence, the final netlist against the RTL, structure,
 crossings, placement, macros, the power grid's connectivity, parasitics,
-corners and power. On run 09's GDS, sign-off's placement, macros, grid,
+corners and power. On run 10's GDS, sign-off's placement, macros, grid,
 parasitics, corners, power, sdc, constrained and exceptions checks pass
-again. The scan flush passes on run 06's final netlist (30 chains,
+again, and so do hold in both modes, setup in shift mode, output setup and
+capacitance. The scan flush passes on run 06's final netlist (30 chains,
 15,926 flops), and `scripts/check_targets.tcl` passes on the final database.
 
 Open:
@@ -74,7 +75,7 @@ Open:
   after round 2 (`runs/09_lookups_fenced.rst`). Run 10 fences each
   pass-through rank alone into its edge column, and its global route
   overflowed 245 (`runs/10_edge_columns.rst`). Its detailed router then
-  gained less with each round and left 19,794 violations after round 5,
+  gained less with each round and left 18,268 violations after round 6,
   most of them end-of-line keep-out and shorts on M2 to M4 in the band above
   the key macros, which the lookup fences, 5% full, left densely packed.
   Lookup fences cut to strips at the key macro pins gave an even placement
@@ -83,39 +84,37 @@ Open:
   returns to run 10's fences and pads every cell by a site on each side.
   DRC and LVS have not been run on any layout since run 06, whose route was
   stopped with 58,987 router violations.
-- Setup: sign-off on run 09 missed by 781.6 ps at SS (1,332 endpoints), on
-  paths between the lookups, the queues and the watermark that the queues'
-  places stretched across the die. Run 10 ended its global-route stage at
-  -37.2 ps (TNS -0.23 ns) in the flow's estimate. No layout meets timing at
-  sign-off.
-- Hold: 15 endpoints missed by up to 42.4 ps at FF in run 09, on bank 1's
-  address pins; run 10 ended its global-route stage at -2.0 ps. In both
-  runs the hold repair after global routing spent over twenty minutes on
+- Setup: sign-off on run 10 missed by 144.7 ps at SS (398 endpoints, TNS
+  -13.6 ns), on paths from the queue heads to the watermark unit among
+  others (run 09: -781.6 ps). No layout meets timing at sign-off. The
+  post-route repair stage is meant for what is left once a route is clean.
+- Hold: met at sign-off on run 10 (+0.16 ps at FF in both modes). In runs
+  09 to 11 the hold repair after global routing spent over ten minutes on
   one endpoint.
-- Shift mode: with both resets held inactive, run 09's shift outputs pass;
-  2 endpoints missed setup by up to 40.4 ps at SS.
-- IR drop: on run 09, VDD 2.03% and VSS 7.38% against 3%. The VSS figure
-  is one point at the west end of the row under bank 0, where the average
-  VSS drop is 0.67%. The rail of the row at the edge of the bank's keep-out
-  had no via to M5 for 38 um, because it lay on the edge of the SRAM grid's
+- Shift mode: run 10 meets setup (+89.1 ps at SS) and hold in shift mode.
+- IR drop: VSS 3.80% against 3% at one point on run 10, at the east end of
+  the row under bank 3 (run 09: 7.38% at its west end, under bank 0); VDD
+  met. That row's rail, on the edge of the banks' keep-out, had no via to M5
+  for 38 um at either end, because it lay on the edge of the SRAM grid's
   halo. From c3efab7 the halo is one row short of the keep-out above and
   below each macro. On the power grid stage of that commit every rail has a
   via to M5 within 6 um (two rails did not before), measured by a one-off
   script; the drop has not been analysed on a routed layout with the fix.
-- Clocks: port skew up to 88.3 ps against 50 ps at SS, and clock slew up to
-  127.3 ps against 60 ps on 148 pins at TT (run 09). Of the 72 port
-  registers more than 50 ps from the mean arrival in run 09, 68 are
-  pass-through rank flops in the edge columns, all late (read from
-  sign-off's timing tables by a one-off script).
+- Clocks: port skew 63.1 ps against 50 ps at SS on run 10, on 4 of 1,151
+  port registers, the worst the last flop of scan chain 12, which drives
+  `scan_out[12]` (run 09: 88.3 ps, 68 of its 72 misses on late pass-through
+  rank flops). Clock slew 160.5 ps against 60 ps at TT on 47 clock pins of
+  the candidate queues (run 10).
 - Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
   capacitance on extracted wires and reroutes only the changed nets, between
   detailed routing and the final views. It has not yet run on a layout.
-- Run 09's sign-off run covered the layout and timing checks without drc
-  and lvs; run 06's full run ended SIGNOFF FAIL. Every miss stands in
+- Run 10's sign-off run covered the layout and timing checks without
+  routing, drc and lvs, and ended SIGNOFF FAIL; so did run 06's full run. Every miss stands in
   `signoff/pending` with its figure. The design is not signed off.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
-  is written but has not been run to the end on any layout. On run 06's
+  is written but has not been run to the end on any layout, since no routed
+  layout is clean enough to start from. On run 06's
   routed database it replaced 12,488 banned cells and then changed about
   4,950 more instances in repair, against 2,464 allowed, before it was
   stopped in the incremental global route.
