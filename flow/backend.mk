@@ -2,12 +2,13 @@
 # backend.mk : scan stitching, clock tree, routing and final views
 # ============================================================================
 
-.PHONY: stitch cts global_route route final scan_flush
+.PHONY: stitch cts global_route route post_route final scan_flush
 
 stitch: $(BUILD)/stitch.odb
 cts:    $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route:  $(BUILD)/route.odb
+post_route: $(BUILD)/post_route.odb
 final:  $(BUILD)/final.gds
 
 $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call stamped,flow/scan_stitch.tcl $(STAGE_COMMON))
@@ -27,7 +28,12 @@ $(BUILD)/route.odb: private NUM_CORES = 14
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call stamped,flow/droute.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,droute)
 
-$(BUILD)/final.gds: $(BUILD)/route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
+# Repair on extracted wires, with only the changed nets routed again.
+$(BUILD)/post_route.odb: private NUM_CORES = 14
+$(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,post_route)
+
+$(BUILD)/final.gds: $(BUILD)/post_route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,final)
 
 # ---- hand-off views ----------------------------------------------------------

@@ -1,0 +1,165 @@
+# ============================================================================
+# incremental.tcl : repair and rerouting on a routed database
+# ============================================================================
+
+# ---- corners ----------------------------------------------------------------
+# One scene each for SS and FF, defined before the layer RC is set. The kit's
+# RVT FF SIMPLE file is a link to another version and is skipped.
+proc define_corner_scenes {} {
+    global platform stage_vts
+    set slow_libs {}
+    set fast_libs {}
+    foreach vt $stage_vts {
+        lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*]] {
+            if {[file type $lib] eq "link"} continue
+            read_liberty $lib
+            lappend fast_libs $lib
+        }
+    }
+    foreach macro $::env(PME_MACROS) {
+        lappend slow_libs $platform/lib/NLDM/$macro.lib
+        lappend fast_libs $platform/lib/NLDM/$macro.lib
+    }
+    define_scene slow -mode default -liberty $slow_libs
+    define_scene fast -mode default -liberty $fast_libs
+}
+
+# ---- port registers ---------------------------------------------------------
+# Both scenes together put inputs up to 13 ps later than sign-off does, one
+# corner at a time, so the registers that inputs load get extra hold margin.
+proc set_port_hold_margin {uncertainty} {
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {rst_n presetn test_mode scan_en}} { lappend data_inputs $port }
+    }
+    set clock_pins {}
+    foreach cell [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
+        lappend clock_pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
+    }
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+}
+
+# ---- extraction -------------------------------------------------------------
+# The rules hold no via resistance, so the cuts get the ohms of setRC.tcl.
+proc prepare_extraction {} {
+    foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $via] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+}
+
+proc extract_spef {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc report_repair_timing {label} {
+    global build
+    puts "---- timing $label"
+    report_tns
+    report_wns
+    report_worst_slack -min
+    puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+    foreach scene {slow fast} {
+        report_checks -scenes $scene -path_delay max -format end -group_path_count 5
+        report_checks -scenes $scene -path_delay min -format end -group_path_count 5
+    }
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $build/reports/${label}_paths.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $build/reports/${label}_hold_paths.rpt
+}
+
+# ---- layout before the change -----------------------------------------------
+proc net_terms {net} {
+    set terms [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+    return [lsort [concat $terms [lmap port [$net getBTerms] { $port getName }]]]
+}
+
+proc cell_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Cells and net connections, to find what a change touched.
+proc layout_snapshot {} {
+    set block  [ord::get_db_block]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [cell_place $inst]
+    }
+    set terms [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set terms [$net getName] [net_terms $net] }
+    }
+    return [list $places $terms]
+}
+
+# ---- legalisation of new and changed cells ----------------------------------
+# Every cell that the change left as it was is locked, so the placer moves
+# only new and resized cells, and those named in free, into the gaps that the
+# fill left.
+proc legalise_changed {snapshot free} {
+    set places [lindex $snapshot 0]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free $name]} continue
+        if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "cells locked for legalisation: [llength $locked]"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# ---- rerouting --------------------------------------------------------------
+# Nets whose pins changed or moved lose their wires, so the detailed router
+# routes them again from the new guides and keeps every other net.
+proc reroute_changed {snapshot congestion_report} {
+    lassign $snapshot places terms
+    set block [ord::get_db_block]
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]} {
+            dict set moved $name $net
+        }
+    }
+    foreach net [dict values $moved] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "nets to reroute: [dict size $moved]"
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+}
+
+proc route_and_fill {rounds label} {
+    global build stage_vts
+    detailed_route -output_drc $build/reports/${label}_drc.rpt -drc_report_iter_step 1 \
+        -droute_end_iter $rounds -verbose 1
+    check_antennas -report_file $build/reports/${label}_antennas.rpt
+
+    set fill_cells {}
+    foreach vt $stage_vts {
+        set tag [string map {VT ""} $vt]
+        lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}

@@ -1,0 +1,47 @@
+# ============================================================================
+# post_route.tcl : timing repair on the routed pme database
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] incremental.tcl]
+define_corner_scenes
+
+set ::clock_tree_built 1
+open_stage route
+set_wire_rc -clock -layer M5
+
+set reports $build/reports
+
+# ---- extracted timing -------------------------------------------------------
+# The port registers are read again once parasitics exist, as in route.tcl.
+prepare_extraction
+extract_spef $platform/rcx_patterns.rules $build/post_route_start.spef
+constrain_design
+read_spef $build/post_route_start.spef
+set_port_hold_margin 15
+report_repair_timing post_route_start
+
+# ---- repair -----------------------------------------------------------------
+# Repair works on the extracted wires of the start. The pass-through ranks
+# keep their cells, as they do in the ECO.
+set_dont_touch [get_cells passthrough.*]
+remove_fillers
+global_route -start_incremental
+set snapshot [layout_snapshot]
+
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
+    -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
+
+legalise_changed $snapshot {}
+reroute_changed $snapshot $reports/post_route_congestion.rpt
+route_and_fill 30 post_route
+
+# ---- timing after the repair ------------------------------------------------
+extract_spef $platform/rcx_patterns.rules $build/post_route.spef
+report_repair_timing post_route
+report_design_area
+report_cell_usage
+
+save_stage post_route
