@@ -12,9 +12,12 @@ set reports $build/reports
 # Over a global overflow in the thousands the rounds after the first remove
 # little (run 06: 58,795 violations after round 1, 58,987 after round 2) and
 # take about half an hour each. Run 10's global route left an overflow of 320
-# after repair, so the router now runs until it converges, at most 30 rounds.
+# after repair, so the router runs until it converges, at most 30 rounds.
+# ROUTE_ROUNDS can end it sooner on a route that cannot converge.
+set route_rounds 30
+if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-    -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter $route_rounds -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
 # ---- fill -------------------------------------------------------------------

@@ -25,10 +25,7 @@ $(ECO_KIT)/banned_cells.txt: $(call stamped,scripts/kit_update.py) | $(ECO_BUILD
 # ---- ECO and final views ----------------------------------------------------
 # BUILD is private to these targets, so the frozen stages that they depend on
 # keep their own folder.
-# The ECO runs at 7 threads, beside a sign-off run at 8, and repeats
-# exactly only at one thread count.
 $(ECO_BUILD)/post_route.odb: private BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/post_route.odb: private NUM_CORES = 7
 $(ECO_BUILD)/post_route.odb: $(BUILD)/final.gds $(ECO_KIT)/banned_cells.txt \
                         $(call stamped,flow/eco.tcl flow/incremental.tcl $(STAGE_COMMON)) | $(ECO_BUILD)
 	ECO_START=$(ECO_START) $(call RUN_STAGE,eco)
