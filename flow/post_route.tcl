@@ -36,7 +36,10 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 
 legalise_changed $snapshot {}
 reroute_changed $snapshot $reports/post_route_congestion.rpt
-route_and_fill 30 post_route
+# ROUTE_ROUNDS can end the router sooner, as in droute.tcl.
+set route_rounds 30
+if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
+route_and_fill $route_rounds post_route
 
 # ---- timing after the repair ------------------------------------------------
 extract_spef $platform/rcx_patterns.rules $build/post_route.spef
