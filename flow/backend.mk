@@ -32,7 +32,7 @@ $(BUILD)/post_route.odb: private NUM_CORES = 8
 $(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,post_route)
 
-$(BUILD)/final.gds: $(BUILD)/post_route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
+$(BUILD)/final.gds: $(BUILD)/route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,final)
 
 # ---- hand-off views ----------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage post_route
+open_stage route
 
 set block [ord::get_db_block]
 
