@@ -34,7 +34,10 @@ TNS before repair                  -8.2 ns             -16.6 ns
 The one endpoint that missed after the tree was the address pin
 ``addr_in[3]`` of the group 0 offset 1 key macro. Padding is meant for the
 detailed router's pin spacing, which global routing does not see, so this
-run is judged only once it is detail-routed.
+run is judged only once it is detail-routed. The setup repair after global
+routing ended at -42.0 ps on 12 endpoints, the worst the enable of
+``gen_queue[4].queue.u_head_gate`` (run 10: +0.04 ps), and the hold repair
+had started on 789 endpoints when these records were written.
 
 2 Next
 ======
