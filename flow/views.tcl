@@ -25,6 +25,19 @@ foreach macro $::env(PME_MACROS) {
 
 # ---- design and parasitics --------------------------------------------------
 read_db $build/final.odb
+
+# write_timing_model counts the driving cell of the clock ports into every
+# arc of the model, which would make the block's outputs look later and its
+# hold at the next level better than flat timing finds. The clock ports get
+# no driving cell here; every other input keeps the constraints' one.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    set kept {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ni {clk pclk}} { lappend kept $port }
+    }
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 

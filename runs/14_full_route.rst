@@ -147,6 +147,28 @@ chains that hold no ungated flop. Clock slew at TT fell to 85.7 ps on 13
 flops of the queue 4 head register, against 35.6 ps estimated after the
 split: the routed leaves are still slower than the estimate.
 
+Sign-off's routing, drc and lvs checks then ran on the same GDS
+(``--only routing,drc,lvs``, beside run 16, drc on 96 of the 476 windows
+drawn by the tool) and all three stayed open:
+
+=================================  ==========================================
+Check                              Run 14
+=================================  ==========================================
+routing                            23,170 rule violations in 36 rule items
+                                   (end-of-line keep-out 10,311, shorts on
+                                   M2 to M7 6,610, cut spacing 1,674) and
+                                   6,212 shorts; 0 of 80,399 nets open, no
+                                   signal above M7
+drc (96 of 476 windows)            1,487 markers in 12 rule groups (M4
+                                   horizontal spacing 712, M4 bends 226,
+                                   M4 vertical spacing 146, M5 142, V4 136)
+lvs                                624 shorts traced in the GDS
+=================================  ==========================================
+
+They took 1,643 s, 1,734 s and 512 s. As expected from a route stopped with
+23,361 violations, none of them can pass before the detailed route
+converges.
+
 ``runs/14_final.png`` is the final stage's picture (``final.png``), scaled
 to 60% with 64 colours by ImageMagick's ``convert``.
 

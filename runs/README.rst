@@ -140,7 +140,7 @@ once it is.
      - 26,300 after the tree
    * - `14 <14_full_route.rst>`_
      - 14599e8 [6]
-     - GDS from the detailed route, sign-off of timing, clocks and power
+     - GDS from the detailed route, sign-off of timing, clocks, power, routing, drc and lvs
      - -174.1 at sign-off (func, SS)
      - -24,210
      - -4.6 ps at FF

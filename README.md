@@ -33,7 +33,7 @@ rounds in the dense band above the key macros and the middle column.
 | Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
 | Static IR drop | <= 3% per rail | met: VDD 2.84%, VSS 2.07% (run 10: VSS 3.80% before the SRAM grid halo fix of c3efab7), 16 um bumps on a 50 um pitch per rail | run 14, 66ffb23 |
-| DRC | clean | not run since run 06, whose GDS failed 17 of 20 rule groups of the kit's deck; run 10's router left 18,268 violations | run 06, 222ec3d; run 10 |
+| DRC | clean | 1,487 deck markers in 12 rule groups on 96 of the 476 windows of run 14's GDS, whose detailed route was stopped after round 5 (run 06: 17 of 20 rule groups failing); sign-off's routing check 23,170 rule violations and 6,212 shorts, lvs 624 shorts | run 14, 66ffb23 |
 | Cells | about 50,000, ceiling 100,000 | 67,300 synthesized, 79,431 after routing (without fill and taps) | run 14, 127385f |
 | Port skew at SS | <= 50 ps from the mean | 57.1 ps, 1 of 1,146 port registers, the gated first flop of a scan chain (run 10: 63.1 ps on 4) | run 14, 66ffb23 |
 | Clock slew at TT | <= 60 ps | 85.7 ps on 13 clock pins of a candidate queue head (run 10: 160.5 ps on 47) | run 14, 66ffb23 |
