@@ -46,7 +46,7 @@ set_dont_touch [get_cells passthrough.*]
 prepare_extraction
 extract_spef $kit/rcx_patterns.rules $build/eco_start.spef
 constrain_eco
-read_spef $build/eco_start.spef
+read_spef_scenes $build/eco_start.spef
 set_port_hold_margin 15
 report_repair_timing eco_start
 

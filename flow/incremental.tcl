@@ -14,7 +14,17 @@ proc prepare_extraction {} {
 proc extract_spef {rules spef} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-    read_spef $spef
+    read_spef_scenes $spef
+}
+
+# A SPEF read without -corner reaches the slow scene only, and the fast scene
+# keeps its estimated wires: on run 14's route the fast hold read -6.32 ps at
+# fanout.lane_history1[361] that way, and -4.59 ps, sign-off's figure, once
+# the SPEF was read for the fast scene as well.
+proc read_spef_scenes {spef} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene $spef
+    }
 }
 
 proc report_repair_timing {label} {

@@ -17,7 +17,7 @@ set reports $build/reports
 prepare_extraction
 extract_spef $platform/rcx_patterns.rules $build/post_route_start.spef
 constrain_design
-read_spef $build/post_route_start.spef
+read_spef_scenes $build/post_route_start.spef
 set_port_hold_margin 15
 report_repair_timing post_route_start
 
