@@ -437,7 +437,13 @@ pclk. Each is asserted asynchronously into a two-stage reset synchronizer
 (``pme_reset_sync``, two DFFASRHQNx1_ASAP7_75t_R cells), which catches even a
 short pulse, and reaches the logic through two more plain flops of the same
 clock. Assertion and release are therefore both synchronous to the logic
-(R13). With edge k the first edge after the reset port falls, the staged
+(R13). The core reset's second plain flop has one copy per unit (38: the
+pass-through, ingress, fan-out, each hasher, lookup, candidate queue, bank
+arbiter and verify lane, the watermark, the merge and the registers), each
+a DFFHQNx1_ASAP7_75t_R cell instantiated in ``pme_reset_sync`` so that
+synthesis cannot merge them; every copy holds the same value in every
+cycle, and each drives only its own unit's registers, so no reset tree
+crosses the die within one cycle. With edge k the first edge after the reset port falls, the staged
 reset is low after edge k + 1 and the registers are reset at edge k + 2. The
 logic leaves reset four edges after the port rises. A third synchronizer,
 cleared by rst_n and staged on pclk, tells the APB slave that the core is in

@@ -2,16 +2,19 @@
 // pme_reset_sync.sv : reset synchronizer, synchronous assert and release
 // ============================================================================
 
-module pme_reset_sync (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic test_mode,
-  output logic sync_reset_n
+module pme_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] sync_reset_n
 );
 
-  logic       first_qn;
-  logic       second_qn;
-  logic [1:0] staged_n;
+  logic              first_qn;
+  logic              second_qn;
+  logic              staged_first_n;
+  logic [COPIES-1:0] staged_second_qn;
 
   // The cells only have an inverted output, so the first stage is cleared and
   // the second one set: first_qn is 1 in reset and 0 after one edge, and the
@@ -39,10 +42,21 @@ module pme_reset_sync (
   // after edge k + 1, so every register sees the reset at edge k + 2. The
   // output rises four edges after reset_n does.
   always_ff @(posedge clk) begin
-    staged_n <= {staged_n[0], second_qn};
+    staged_first_n <= second_qn;
   end
 
-  // scan bypass
-  assign sync_reset_n = test_mode ? reset_n : staged_n[1];
+  // One copy of the second stage per unit keeps each reset tree local. They
+  // are kit cells because synthesis merges equal registers, and QN follows
+  // the first stage because D is inverted.
+  for (genvar i = 0; i < COPIES; i++) begin : gen_copy
+    DFFHQNx1_ASAP7_75t_R staged_second (
+      .CLK (clk),
+      .D   (!staged_first_n),
+      .QN  (staged_second_qn[i])
+    );
+
+    // scan bypass
+    assign sync_reset_n[i] = test_mode ? reset_n : staged_second_qn[i];
+  end
 
 endmodule

@@ -47,12 +47,29 @@ module pme_top
   // Resets
   // ==========================================================================
 
-  logic core_reset_n;
-  logic apb_reset_n;
-  logic core_reset_apb_n;
-  logic core_reset;
+  // The core reset has one staged copy per unit, each driving only that
+  // unit's registers (see pme_reset_sync).
+  localparam int RESET_PASS      = 0;
+  localparam int RESET_INGRESS   = 1;
+  localparam int RESET_FANOUT    = 2;
+  localparam int RESET_HASHER    = 3;
+  localparam int RESET_LOOKUP    = RESET_HASHER + LOOKUPS;
+  localparam int RESET_QUEUE     = RESET_LOOKUP + LOOKUPS;
+  localparam int RESET_ARBITER   = RESET_QUEUE + LOOKUPS;
+  localparam int RESET_LANE      = RESET_ARBITER + BANKS;
+  localparam int RESET_WATERMARK = RESET_LANE + BANKS;
+  localparam int RESET_MERGE     = RESET_WATERMARK + 1;
+  localparam int RESET_REGS      = RESET_MERGE + 1;
+  localparam int RESET_COPIES    = RESET_REGS + 1;
 
-  pme_reset_sync core_reset_sync (
+  logic [RESET_COPIES-1:0] core_reset_n;
+  logic                    apb_reset_n;
+  logic                    core_reset_apb_n;
+  logic [RESET_COPIES-1:0] core_reset;
+
+  pme_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) core_reset_sync (
     .clk          (clk),
     .reset_n      (rst_n),
     .test_mode    (test_mode),
@@ -74,7 +91,7 @@ module pme_top
     .sync_reset_n (core_reset_apb_n)
   );
 
-  assign core_reset = !core_reset_n;
+  assign core_reset = ~core_reset_n;
 
   // ==========================================================================
   // Pass-through bus
@@ -82,7 +99,7 @@ module pme_top
 
   pme_passthrough passthrough (
     .clk      (clk),
-    .reset_n  (core_reset_n),
+    .reset_n  (core_reset_n[RESET_PASS]),
     .in_data  (pt_in_data),
     .in_side  (pt_in_side),
     .out_data (pt_out_data),
@@ -115,7 +132,7 @@ module pme_top
 
   pme_ingress ingress (
     .clk                   (clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (core_reset_n[RESET_INGRESS]),
     .scan_en               (scan_en),
     .enable                (enable),
     .s_axis_tdata          (s_axis_tdata),
@@ -152,7 +169,7 @@ module pme_top
 
   pme_fanout fanout (
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (core_reset_n[RESET_FANOUT]),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_tag         (beat_tag),
@@ -205,7 +222,7 @@ module pme_top
         .GROUP (g)
       ) hasher (
         .clk        (clk),
-        .reset_n    (core_reset_n),
+        .reset_n    (core_reset_n[RESET_HASHER + N]),
         .scan_en    (scan_en),
         .enable_in  (hash_enable[N]),
         .key        (key_copies[BASE + 8 * (1 - o) +: KEY_BITS]),
@@ -217,7 +234,7 @@ module pme_top
         .OFFSET (o)
       ) lookup (
         .clk                      (clk),
-        .reset_n                  (core_reset_n),
+        .reset_n                  (core_reset_n[RESET_LOOKUP + N]),
         .scan_en                  (scan_en),
         .enable_in                (lookup_enable),
         .hash                     (hash),
@@ -262,7 +279,7 @@ module pme_top
       .LOOKUP (n)
     ) queue (
       .clk         (clk),
-      .reset       (core_reset),
+      .reset       (core_reset[RESET_QUEUE + n]),
       .test_enable (scan_en),
       .write_valid (candidate_valid[n]),
       .write_entry (candidate[n]),
@@ -302,7 +319,7 @@ module pme_top
       .BANK (b)
     ) arbiter (
       .clk              (clk),
-      .reset            (core_reset),
+      .reset            (core_reset[RESET_ARBITER + b]),
       .test_enable      (scan_en),
       .queue_head_valid (queue_head_valid),
       .queue_head       (queue_head),
@@ -348,7 +365,7 @@ module pme_top
 
     pme_verify_lane lane (
       .clk              (clk),
-      .reset            (core_reset),
+      .reset            (core_reset[RESET_LANE + b]),
       .test_enable      (scan_en),
       .request          (lane_request[b]),
       .sram_ce          (sram_ce[b]),
@@ -376,7 +393,7 @@ module pme_top
 
   pme_watermark watermark_unit (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (core_reset[RESET_WATERMARK]),
     .queue_head_valid   (queue_head_valid),
     .queue_head         (queue_head),
     .queue_next_tag     (queue_next_tag),
@@ -393,7 +410,7 @@ module pme_top
 
   pme_merge merge (
     .clk                   (clk),
-    .reset                 (core_reset),
+    .reset                 (core_reset[RESET_MERGE]),
     .test_enable           (scan_en),
     .lane_notice           (lane_notice),
     .lane_result           (lane_result),
@@ -415,7 +432,7 @@ module pme_top
 
   // low one edge before the registers see the core reset, so no record is
   // taken at that edge or later
-  assign m_axis_tvalid = merge_tvalid & core_reset_n;
+  assign m_axis_tvalid = merge_tvalid & core_reset_n[RESET_MERGE];
 
   // ==========================================================================
   // Registers
@@ -455,7 +472,7 @@ module pme_top
 
   pme_regs regs (
     .clk                   (clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (core_reset_n[RESET_REGS]),
     .scan_en               (scan_en),
     .request               (request),
     .request_word          (request_word),

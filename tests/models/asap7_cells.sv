@@ -44,3 +44,16 @@ module DFFASRHQNx1_ASAP7_75t_R (
   assign QN = ~state;
 
 endmodule
+
+// ---- plain flop, inverted output -------------------------------------------
+module DFFHQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
