@@ -1146,7 +1146,33 @@ def case_core_reset():
     third = case.segment(reload, packets_to_beats(mixed), image_from_writes(reload))
     case.files["patterns3.txt"] = pattern_listing(second)
     check(len(third.result.hits) > 0, "core_reset segment 3 hits")
+
+    # Short rst_n pulse on a zero run. Every group matches at both offsets of
+    # every beat, one queue entry a bank, so all lookup stages are full at the
+    # pulse.
+    zeros = {0: bytes(4), 256: bytes(8), 512: bytes(12), 768: bytes(16)}
+    cut = pulse_segments(case, zeros, [bytes(PULSE_RUN_BYTES)], [bytes(400), bytes(61)], 4)
+    check(all(len(entries) == 4 and all(mask == 3 for _, _, mask in entries) for entries in cut.result.candidates[8:]),
+          "core_reset zero run entries")
     return case
+
+
+PULSE_RUN_BYTES = 800
+
+
+def pulse_segments(case, patterns, cut_packets, after_packets, number):
+    """Segment number, cut by the pulse, and segment number + 1 on the kept rows with ENABLE set again."""
+    tables = build_tables(patterns)
+    check(all(tables.groups[index] == len(pattern) // 4 - 1 for index, pattern in patterns.items()),
+          "core_reset pulse set groups")
+    check(tables.image.mix == [0] * 4, "core_reset pulse set loads with mixing")
+    writes = load_sequence(tables.image)
+    image = image_from_writes(writes)
+    cut = case.segment(writes, packets_to_beats(cut_packets), image)
+    case.files["patterns%d.txt" % number] = pattern_listing(tables)
+    after = case.segment([(REG_CTRL, 1)], packets_to_beats(after_packets), after_core_reset(image))
+    check(len(after.result.hits) == sum(len(packet) - 3 for packet in after_packets), "core_reset hits after a pulse")
+    return cut
 
 
 def case_apb_reset():

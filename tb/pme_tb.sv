@@ -26,6 +26,8 @@ module pme_tb;
   localparam int  WORKLOAD_WARM_UP   = 512;
   localparam int  RATE_WARM_UP       = 64;
   localparam int  CORE_CUT_BEAT      = 200;
+  localparam int  PULSE_BEAT         = 200;
+  localparam int  PULSE_WINDOW       = 8;
   localparam int  APB_CUT_BEAT       = 300;
   localparam int  AGE_PAUSE_BEAT     = 64;
   localparam int  AGE_BUSY_ROWS      = 464;
@@ -1461,7 +1463,7 @@ module pme_tb;
   endtask
 
   // core reset: mid-traffic, during APB accesses, short pulses cutting a
-  // counter read and a table write
+  // counter read and a table write, pulses shorter than a clk period
   task automatic run_core_reset();
     logic [31:0]     value;
     logic [31:0]     cut_command;
@@ -1608,7 +1610,67 @@ module pme_tb;
     finish_segment("core_reset segment 3");
     check_status(1'b1, enable_shadow, "core_reset segment 3");
     check_counters("core_reset segment 3");
+    run_short_pulse(4, "core_reset segment 4 (zero run)");
     run_test_mode();
+  endtask
+
+  // rst_n pulse shorter than a clk period in mid-traffic, then segment
+  // cut + 1 on the kept rows
+  task automatic run_short_pulse(input int cut, input string label);
+    int pulse_beat;
+    int received;
+
+    load_segment(cut);
+    run_apb_lines(0, apb_lines, 1'b0, $sformatf("%s apb", label));
+    if (stream_beats <= PULSE_BEAT + 8)
+      fail($sformatf("%s: %0d beats, too few to pulse at beat %0d (model)", label, stream_beats, PULSE_BEAT));
+    start_stream(cut, READY_HIGH);
+    wait (drive_next > PULSE_BEAT || stop_request);
+    do
+      @(negedge clk);
+    while (!(s_axis_tvalid && s_axis_tready === 1'b1) && !stop_request);
+
+    // Beats taken at every one of the last PULSE_WINDOW edges fill every
+    // stage up to the candidate register.
+    if (accept_cycle[drive_next - 1] - accept_cycle[drive_next - PULSE_WINDOW] != PULSE_WINDOW - 1)
+      fail($sformatf("%s: beats %0d to %0d were not taken at consecutive edges before the pulse", label,
+                     drive_next - PULSE_WINDOW, drive_next - 1));
+
+    // The pulse falls and rises between a falling and a rising clk edge, so
+    // only the synchronizer's asynchronous pins see rst_n low.
+    pulse_beat = drive_next;
+    #(clock_period_ns * 0.1);
+    rst_n = 1'b0;
+    #(clock_period_ns * 0.2);
+    rst_n = 1'b1;
+
+    // records up to edge k + 1 belong to the cut segment
+    wait (!core_hold[1]);
+    @(negedge clk);
+    received     = expect_next;
+    segment_open = 1'b0;
+    wait (core_hold[1]);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    drive_offered = 1'b0;
+    drive_enable  = 1'b0;
+    $display("%s: %0.1f ns pulse with beat %0d offered, %0d beats taken after it, %0d of %0d records before the reset",
+             label, clock_period_ns * 0.2, pulse_beat, drive_next - pulse_beat, received, expect_records);
+    if (drive_next == pulse_beat || drive_next > pulse_beat + 2)
+      fail($sformatf("%s: %0d beats taken after the pulse, expected 1 or 2", label, drive_next - pulse_beat));
+    if (received == 0 || received >= expect_records)
+      fail($sformatf("%s: %0d of %0d records before the pulse, so it cut no traffic (model)", label, received,
+                     expect_records));
+
+    // reset values once the APB slave sees the core out of reset
+    repeat (RESET_SETTLE_PCLKS)
+      @(posedge pclk);
+    apb_read_check(ADDRESS_CTRL, 32'h0, '1, $sformatf("%s CTRL after the pulse", label));
+    apb_read_check(ADDRESS_HASH_MIX, 32'h0, '1, $sformatf("%s HASH_MIX after the pulse", label));
+    check_status(1'b1, 1'b0, $sformatf("%s after the pulse", label));
+    check_counters($sformatf("%s after the pulse", label));
+
+    run_segment(cut + 1, READY_HIGH, $sformatf("core_reset segment %0d (after the pulse)", cut + 1));
   endtask
 
   // test_mode 1 with scan_en 0 bypasses the reset synchronizers, so each
