@@ -1147,13 +1147,22 @@ def case_core_reset():
     case.files["patterns3.txt"] = pattern_listing(second)
     check(len(third.result.hits) > 0, "core_reset segment 3 hits")
 
-    # Short rst_n pulse on a zero run. Every group matches at both offsets of
-    # every beat, one queue entry a bank, so all lookup stages are full at the
-    # pulse.
+    # Short rst_n pulses. On a zero run every group matches at both offsets
+    # of every beat, one queue entry a bank, so all lookup stages are full at
+    # the pulse. On an "abab" run with two patterns a bank every lookup sends
+    # a verifying candidate each beat, and the queues back up.
     zeros = {0: bytes(4), 256: bytes(8), 512: bytes(12), 768: bytes(16)}
     cut = pulse_segments(case, zeros, [bytes(PULSE_RUN_BYTES)], [bytes(400), bytes(61)], 4)
     check(all(len(entries) == 4 and all(mask == 3 for _, _, mask in entries) for entries in cut.result.candidates[8:]),
           "core_reset zero run entries")
+
+    pairs = {}
+    for group in range(4):
+        pairs[256 * group] = (b"ba" * 8)[:key_length(group)]
+        pairs[256 * group + 1] = (b"ab" * 8)[:key_length(group)]
+    cut = pulse_segments(case, pairs, [b"ab" * (PULSE_RUN_BYTES // 2)], [b"ab" * 200, b"ab" * 30 + b"a"], 6)
+    check(all(sorted(index >> 8 for _, index, _ in entries) == [0, 0, 1, 1, 2, 2, 3, 3]
+              for entries in cut.result.candidates[8:]), "core_reset abab run entries")
     return case
 
 

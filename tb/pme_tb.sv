@@ -1610,15 +1610,17 @@ module pme_tb;
     finish_segment("core_reset segment 3");
     check_status(1'b1, enable_shadow, "core_reset segment 3");
     check_counters("core_reset segment 3");
-    run_short_pulse(4, "core_reset segment 4 (zero run)");
+    run_short_pulse(4, 1'b1, "core_reset segment 4 (zero run)");
+    run_short_pulse(6, 1'b0, "core_reset segment 6 (abab run, two patterns a bank)");
     run_test_mode();
   endtask
 
   // rst_n pulse shorter than a clk period in mid-traffic, then segment
   // cut + 1 on the kept rows
-  task automatic run_short_pulse(input int cut, input string label);
+  task automatic run_short_pulse(input int cut, input bit full_rate, input string label);
     int pulse_beat;
     int received;
+    int held;
 
     load_segment(cut);
     run_apb_lines(0, apb_lines, 1'b0, $sformatf("%s apb", label));
@@ -1631,10 +1633,17 @@ module pme_tb;
     while (!(s_axis_tvalid && s_axis_tready === 1'b1) && !stop_request);
 
     // Beats taken at every one of the last PULSE_WINDOW edges fill every
-    // stage up to the candidate register.
-    if (accept_cycle[drive_next - 1] - accept_cycle[drive_next - PULSE_WINDOW] != PULSE_WINDOW - 1)
+    // stage up to the candidate register. Under bank contention, beats held
+    // back at the port show that the queues are full.
+    held = 0;
+    for (int beat = drive_next - PULSE_WINDOW; beat < drive_next; beat++)
+      held += int'(accept_cycle[beat] - offer_cycle[beat]) - 1;
+    if (full_rate && accept_cycle[drive_next - 1] - accept_cycle[drive_next - PULSE_WINDOW] != PULSE_WINDOW - 1)
       fail($sformatf("%s: beats %0d to %0d were not taken at consecutive edges before the pulse", label,
                      drive_next - PULSE_WINDOW, drive_next - 1));
+    if (!full_rate && held == 0)
+      fail($sformatf("%s: no beat of %0d to %0d was held back before the pulse, so the queues were not full (model)",
+                     label, drive_next - PULSE_WINDOW, drive_next - 1));
 
     // The pulse falls and rises between a falling and a rising clk edge, so
     // only the synchronizer's asynchronous pins see rst_n low.
@@ -1654,8 +1663,9 @@ module pme_tb;
     s_axis_tvalid = 1'b0;
     drive_offered = 1'b0;
     drive_enable  = 1'b0;
-    $display("%s: %0.1f ns pulse with beat %0d offered, %0d beats taken after it, %0d of %0d records before the reset",
-             label, clock_period_ns * 0.2, pulse_beat, drive_next - pulse_beat, received, expect_records);
+    $display("%s: %0.1f ns pulse with beat %0d offered (%0d cycles of waiting beats in the %0d before), %0d beats taken after it, %0d of %0d records before the reset",
+             label, clock_period_ns * 0.2, pulse_beat, held, PULSE_WINDOW, drive_next - pulse_beat, received,
+             expect_records);
     if (drive_next == pulse_beat || drive_next > pulse_beat + 2)
       fail($sformatf("%s: %0d beats taken after the pulse, expected 1 or 2", label, drive_next - pulse_beat));
     if (received == 0 || received >= expect_records)
