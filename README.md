@@ -48,6 +48,7 @@ report, a review or a failing test, and is listed here with it.
 | Commit | Change | Reason |
 |---|---|---|
 | 4ea6a32 | a pattern read is captured one cycle later, two cycles after the lanes load the row, with an assertion that the row is unchanged in the cycle before its capture (a two-cycle path in `constraints/pme_func.sdc`) | sign-off's slack check: setup missed by 521.6 ps at SS on the 4:1 row select from the four lanes into the register block (run 06, `runs/06_first_gds.rst`) |
+| acd6212 | the core reset's second staging flop has one copy per unit (38 DFFHQNx1 cells instantiated in `pme_reset_sync`), each driving only its unit's registers | run 16's global route report: worst path -155.3 ps from the single staging flop `core_reset_sync.staged_n[1]` through seven buffers (878 ps) to `gen_queue[5].queue.write_pointer[5]` (`runs/16_spread_placement.rst`) |
 | 7029796 | hit FIFO read pointers derived from the second pointers, constant candidate mask bits tied at the queue head, register state machine kept in its written encoding | sign-off's `rtl` check found 380 registers whose next states it could not match to the RTL, because synthesis had merged, removed or recoded them (run 05, `runs/05_pin_access.rst`) |
 
 Closed: the RTL of every unit at full size passes all twelve bench runs, the
@@ -109,9 +110,9 @@ Open:
   repair. Run 16's spread placement ended global routing at -155.3 ps
   (TNS -14.2 ns, flow estimate), the worst path the core reset: the second
   staging flop after the synchronizer drives every clk register's
-  synchronous reset through seven buffers (878 ps). A copy of that flop per
-  unit, kept apart in synthesis, would cut it; that RTL change has this
-  report as its reason and has not been made.
+  synchronous reset through seven buffers (878 ps). From acd6212 each unit
+  has its own copy of that flop; no layout with it has been routed yet
+  (run 17, below).
 - Hold: sign-off on run 14 missed by 4.6 ps at FF on 4 endpoints in both
   modes, from the ingress history to the east lanes' history copy (run 10:
   met). In runs 09 to 14 the hold repair after global routing spent ten
@@ -155,8 +156,18 @@ Open:
   4,950 more instances in repair, against 2,464 allowed, before it was
   stopped in the incremental global route.
 - R12: back-to-back packets of one beat run at 57% of the full rate.
-- Mutant 107 survives: a counter's clock gate forced open reloads the
-  counter with its own value, so nothing at the ports changes, only power.
+- Mutant 108 (107 before acd6212 added lines) survives: a counter's clock
+  gate forced open reloads the counter with its own value, so nothing at
+  the ports changes, only power. Its equivalence proof ran out of time.
+- Reset copies: the `core_reset` run pulses rst_n for 0.2 ns in mid-traffic
+  (since e59daa6), which catches a lookup, lane or queue copy of the core
+  reset held inactive. Held inactive only after the power-up reset, the
+  copies of the fan-out, the eight hashers, the four bank arbiters and the
+  watermark are caught by no bench run (a probe in a scratch build). By
+  reading, not proof, the fan-out, hasher and watermark state is refilled
+  from units that are in reset within the two reset edges, and the arbiters'
+  only reset state is the table-command pipeline, which matters only when a
+  reset cuts a pattern command in that bank; no bench run has such a cut.
 
 ## Using the repository
 
