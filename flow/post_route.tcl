@@ -23,8 +23,9 @@ report_repair_timing post_route_start
 
 # ---- repair -----------------------------------------------------------------
 # Repair works on the extracted wires of the start. The pass-through ranks
-# keep their cells, as they do in the ECO.
-set_dont_touch [get_cells passthrough.*]
+# are not dont_touch here: on run 16's route repair_design then stopped with
+# RSZ-3006 on the scan enable net of the out_data flops, which it could not
+# buffer. Only changed cells are legalised, so the ranks stay in place.
 remove_fillers
 global_route -start_incremental
 set snapshot [layout_snapshot]
