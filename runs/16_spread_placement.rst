@@ -119,8 +119,9 @@ front of ``gen_queue[5].queue.write_pointer[5]``, over a tree that the
 wider spread of the cells made longer. The reset is synchronous and may be
 staged: a copy of the staging flop per unit, kept apart in synthesis, would
 cut the tree.
-That is an RTL change, and its reason is this report
-(``global_route_paths.rpt`` of this run); it has not been made.
+That RTL change was made in acd6212, with this report
+(``global_route_paths.rpt`` of this run) as its reason; run 16 keeps the
+single flop.
 
 The stage driver first started the post-route stage as soon as global
 routing had ended (its wait matched the line that reported the end of
@@ -130,17 +131,48 @@ started again alone, at 14 threads, with ROUTE_ROUNDS=8.
 
 The detailed route (``flow/droute.tcl``, ROUTE_ROUNDS=8) took about 22
 minutes a round at 14 threads for its first three rounds, then 20.4 and
-11.3 minutes for rounds 3 and 4 (round 3 partly at low priority beside CI)::
+11.3 minutes for rounds 3 and 4 (round 3 partly at low priority beside CI).
+That route was stopped in round 5 at the end of a session, and the stage
+was run again from the global route database at 12 threads. It repeated
+every round's count exactly and ended after round 8, in 10,258 s::
 
-    round       0        1        2        3        4
+    round       0        1        2        3        4       5       6       7       8
     run 10      114,264  62,438   60,018   30,620   23,283
-    run 14      110,207  60,182   59,184   32,719   26,453
-    run 16      77,737   34,103   32,665   12,320   8,979
+    run 14      110,207  60,182   59,184   32,719   26,453  23,361
+    run 16      77,737   34,103   32,665   12,320   8,979   7,159   6,433   5,767   5,250
 
-After round 1 the largest classes were end-of-line keep-out and shorts on
-M2 and M4, as before. The route was in its round 5 when these records were
-written; the post-route repair, the final views and a full sign-off are
-queued behind it, and none of them has run on this layout.
+The 5,250 violations left are end-of-line keep-out (2,220), shorts
+(1,528), metal spacing (522), end-of-line spacing (521) and cut spacing
+(306), most on M2 (2,154), M4 (1,354) and M3 (1,075). Every one lies in
+the band between the key macros and the banks (y 40 to 100 um). Binned in
+20 um squares, the west pin square (x 0 to 20, y 40 to 60 um) holds 1,124
+and the east part of the middle column (x 160 to 180, y 40 to 80 um)
+1,811. The router left 1,236,476 um of wire and 1,342,719 vias, and
+check_antennas found no violation.
+
+The post-route stage (``flow/post_route.tcl``) read the route on its own
+extraction, with the SPEF now read for each scene (1018014): WNS -258.8 ps
+and TNS -78.4 ns at SS, hold -15.9 ps at FF, 4,684 slew and 2 capacitance
+violations. The worst path is the core reset again, now 972 ps from the
+staging flop to ``gen_queue[5].queue.write_pointer[13]``, launched 145 ps
+late on the register block's clock branch::
+
+    567.3 ^ core_reset_sync.staged_n[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    959.9 v place12031/Y (BUFx12f_ASAP7_75t_SL)            fanout 54
+   1389.9 v load_slew16780/Y (BUFx8_ASAP7_75t_R)           fanout 42
+   1615.4 ^ gen_queue[5].queue.write_pointer[13]$_SDFF_PN0_/D
+   1422.1 ^ gen_queue[5].queue.write_pointer[13]$_SDFF_PN0_/CLK  (capture)
+   -258.8   slack (VIOLATED)
+
+Its repair_design then stopped with RSZ-3006 (failed to insert a buffer
+before the loads of ``net16385``), the scan enable net of 95 of the
+pass-through's ``out_data`` flops, which the stage had set dont_touch. The
+stage no longer sets the ranks dont_touch (9be089f), and a
+trial of its repair on this route (2 threads beside sign-off, stopped
+before legalisation) buffered 659 nets for slew and went on to setup
+repair from -195.2 ps; nothing of it was rerouted. The final views of run 16 were therefore written straight from
+the detailed route (``make final_from_route``, 111 s; cell area
+26,887 um2, 59%).
 
 ``runs/16_place.png`` is the placement stage's density picture
 (``place.png``), scaled to 60% with 64 colours by ImageMagick's

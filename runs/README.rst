@@ -156,6 +156,15 @@ once it is.
      - 175
      - 8,979 router violations after round 4 (route running)
      - 26,513 after the tree
+   * - `17 <17_reset_copies.rst>`_
+     - acd6212 [8]
+     - detailed route (running when recorded)
+     - -68.3 after global route and repair
+     - -1,296
+     - -3.7 ps at FF after global route
+     - 188
+     - route running
+     - 26,527 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -178,4 +187,10 @@ both on the run's own branch, merged into the history.
 
 [7] Run 16 took run 14's synthesis, floorplan, power grid and scan swap
 (same RTL and scripts), and the stage scripts of ff6e950 from global
-placement on.
+placement on. Its post-route stage read the SPEF for each scene (1018014)
+and stopped with RSZ-3006 (fixed in 9be089f), so its final views came
+straight from the detailed route (``make final_from_route``).
+
+[8] Run 17 took the RTL of acd6212 with the stage scripts of ff6e950
+(97e45b6), in a build folder of its own, at 3 threads up to global
+routing.

@@ -10,13 +10,13 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 14](runs/14_final.png)
+![routed layout of run 16](runs/16_final.png)
 
-Routed layout of run 14: the four pattern banks along the north edge with the
-verify lanes in the channels their pins face, the key and displacement
+Routed layout of run 16: the four pattern banks along the north edge with
+the verify lanes in the channels their pins face, the key and displacement
 macros in the south band, the pass-through ranks in the edge columns. The
-detailed route is not clean: the router left 23,361 violations after six
-rounds in the dense band above the key macros and the middle column.
+detailed route is not clean: the router left 5,250 violations after nine
+rounds, all in the band between the key macros and the banks.
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ rounds in the dense band above the key macros and the middle column.
 | Cells | about 50,000, ceiling 100,000 | 67,300 synthesized, 79,431 after routing (without fill and taps) | run 14, 127385f |
 | Port skew at SS | <= 50 ps from the mean | 57.1 ps, 1 of 1,146 port registers, the gated first flop of a scan chain (run 10: 63.1 ps on 4) | run 14, 66ffb23 |
 | Clock slew at TT | <= 60 ps | 85.7 ps on 13 clock pins of a candidate queue head (run 10: 160.5 ps on 47) | run 14, 66ffb23 |
-| Global route overflow | none | 175 after the tree with the spread placement (run 14: 287; run 10: 245; run 09: 4,129; 677 and 825 with the lookup strips of runs 11 and 12) | run 16, ff6e950; run 14, 14599e8; run 10, 75e6d50 |
-| Detailed route | no violation | 8,979 router violations after round 4 of run 16's detailed route, still running (run 14: 26,453 after round 4, 23,361 after round 5) | run 16, ff6e950; run 14, 14599e8 |
+| Global route overflow | none | 188 with the per-unit reset copies (run 16: 175 with the spread placement; run 14: 287; run 10: 245; run 09: 4,129) | run 17, acd6212; run 16, ff6e950; run 14, 14599e8 |
+| Detailed route | no violation | 5,250 router violations after round 8 of run 16's detailed route (run 14: 23,361 after round 5); run 17 still routing | run 16, ff6e950; run 14, 14599e8 |
 
 ## What is closed and what is open
 
@@ -96,9 +96,13 @@ Open:
   at a target density of 0.85. Run 16 holds the hashers' fence to the south
   band and places at 10 points over the even spread (0.66): 4 squares over
   75% full against 39, global route overflow 175, and 77,737 violations
-  after the detailed router's round 0 and 8,979 after round 4 (run 14: 110,207 and 26,453)
-  (`runs/16_spread_placement.rst`). Its detailed route was still running
-  when these records were written.
+  after the detailed router's round 0 and 5,250 after round 8 (run 14: 110,207
+  after round 0 and 23,361 after round 5) (`runs/16_spread_placement.rst`).
+  All 5,250 lie in the band between the key macros and the banks, 1,124 of
+  them in the 20 um square at the west pass-through pins and 1,811 in the
+  east part of the middle column. Run 17 (per-unit reset copies) overflowed
+  188 at global route and was still in its detailed route when these
+  records were written (`runs/17_reset_copies.rst`).
   Sign-off's drc, lvs and routing checks ran on run 14's GDS beside run 16
   (drc on 96 of 476 windows): all three open, with 624 shorts traced by
   lvs, as expected from an unfinished route.
