@@ -169,10 +169,52 @@ before the loads of ``net16385``), the scan enable net of 95 of the
 pass-through's ``out_data`` flops, which the stage had set dont_touch. The
 stage no longer sets the ranks dont_touch (9be089f), and a
 trial of its repair on this route (2 threads beside sign-off, stopped
-before legalisation) buffered 659 nets for slew and went on to setup
-repair from -195.2 ps; nothing of it was rerouted. The final views of run 16 were therefore written straight from
+before legalisation) inserted 570 buffers in 659 nets for slew,
+brought setup from -195.2 ps to -86.4 ps (TNS -0.40 ns, 50 endpoints, the
+worst the enable of ``gen_queue[0].queue.u_head_gate``) and hold to
++5.4 ps with 54 buffers, leaving 553 slew violations, all in its own
+estimate; nothing of it was legalised or rerouted. The final views of run 16 were therefore written straight from
 the detailed route (``make final_from_route``, 111 s; cell area
 26,887 um2, 59%).
+
+Sign-off ran whole on those views (1018014, drc on 96 of the 476
+windows, 5,061 s at 12 parallel checks) and ended SIGNOFF FAIL, with
+slack, clocks and record failed and routing, drc, lvs and electrical open;
+the 22 other checks passed. Against run 14:
+
+=================================  ==================  ==================
+Sign-off figure                    Run 14              Run 16
+=================================  ==================  ==================
+setup, func, SS                    -174.1 ps           -258.8 ps
+  endpoints / total                554 / 24.2 ns       1,435 / 90.3 ns
+output setup, func, SS             met                 -36.7 ps (1)
+hold, FF, both modes               -4.6 ps (4 ep.)     -15.9 ps (6 ep.)
+setup, shift, SS                   -5.2 ps (1 ep.)     -17.6 ps (8 ep.)
+slew pins over 0.32 ns at SS       1,395               4,655
+capacitance pins over the limit    2                   2
+IR drop VDD / VSS                  2.84% / 2.07%       1.98% / 2.06%
+port skew at SS                    57.1 ps (1 reg.)    159.1 ps (863)
+clock slew at TT                   85.7 ps (13)        38.5 ps (met)
+routing rule violations / shorts   23,170 / 6,212      5,158 / 1,456
+drc markers (96 windows)           1,487 (12 groups)   377 (8 groups)
+lvs shorts                         624                 338
+power at TT, workload                                  121.5 mW
+=================================  ==================  ==================
+
+The layout checks improved: routing and drc findings fell to about a
+quarter of run 14's and lvs shorts to about half. Timing is worse. The setup miss and the output setup miss on
+``s_axis_tready`` both start at the single reset staging flop, the path
+that acd6212 removes. The port skew miss comes from the clock tree: the
+pass-through data ranks in the edge columns (1,024 registers) are clocked
+at 0.54 ns on average at SS against a port register mean of 0.488 ns, and the
+worst, ``gen_bank[3].lane.compare_valid``, a chain end that drives a
+``scan_out`` port, at 0.647 ns. Slack failed rather than stayed open
+because output setup had no pending row, clocks because the clock slew row
+no longer failed, and record because ``runs/signoff.csv`` holds run 06's
+figures and this run was made without ``--record``.
+
+``runs/16_final.png`` is the final stage's picture (``final.png``), scaled
+to 60% with 64 colours by ImageMagick's ``convert``.
 
 ``runs/16_place.png`` is the placement stage's density picture
 (``place.png``), scaled to 60% with 64 colours by ImageMagick's
@@ -190,5 +232,7 @@ from the west edge to the east edge, and the square at the west pins
 Moving the pass-through pins and ranks to the lower half of the south band
 would let the bus cross over the key macros on M6 and leave the band to the
 logic. The reset staging copies (section 4) are the other change this run
-calls for.
+calls for; they are in run 17. The post-route repair has to complete
+(9be089f), and the clock tree has to balance the pass-through ranks
+against the other port registers.
 

@@ -149,13 +149,13 @@ once it is.
      - 26,327 after the tree
    * - `16 <16_spread_placement.rst>`_
      - ff6e950 [7]
-     - detailed route (running when recorded)
-     - -155.3 after global route and repair
-     - -14,190
-     - -35.8 ps at FF after global route
+     - GDS from the detailed route, full sign-off
+     - -258.8 at sign-off (func, SS)
+     - -90,300
+     - -15.9 ps at FF
      - 175
-     - 8,979 router violations after round 4 (route running)
-     - 26,513 after the tree
+     - 5,250 router violations after round 8; 377 deck markers on 96 windows
+     - 26,887 routed
    * - `17 <17_reset_copies.rst>`_
      - acd6212 [8]
      - detailed route (running when recorded)

@@ -22,8 +22,8 @@ rounds, all in the band between the key macros and the banks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -174.1 ps at SS in func mode (554 endpoints, TNS -24.2 ns), worst within a candidate queue, final views without the post-route repair (run 10: -144.7 ps) | run 14, 66ffb23 |
-| Hold at FF | met | sign-off -4.6 ps at FF on 4 endpoints in both modes (run 10: met, +0.16 ps) | run 14, 66ffb23 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -258.8 ps at SS in func mode (1,435 endpoints, TNS -90.3 ns), worst the core reset from its single staging flop, which acd6212 replaces by per-unit copies; final views straight from the detailed route, without the post-route repair (run 14: -174.1 ps) | run 16, 1018014 |
+| Hold at FF | met | sign-off -15.9 ps at FF on 6 endpoints in both modes, bank 2 row address into its macro (run 14: -4.6 ps on 4) | run 16, 1018014 |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 6299fa5 |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 6299fa5 |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 6299fa5 |
@@ -32,11 +32,11 @@ rounds, all in the band between the key macros and the banks.
 | SLVT share of instances | <= 25% | 1.6% (1,257 of 79,431 cells, taps and fill left out) | run 14, 127385f |
 | Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
-| Static IR drop | <= 3% per rail | met: VDD 2.84%, VSS 2.07% (run 10: VSS 3.80% before the SRAM grid halo fix of c3efab7), 16 um bumps on a 50 um pitch per rail | run 14, 66ffb23 |
-| DRC | clean | 1,487 deck markers in 12 rule groups on 96 of the 476 windows of run 14's GDS, whose detailed route was stopped after round 5 (run 06: 17 of 20 rule groups failing); sign-off's routing check 23,170 rule violations and 6,212 shorts, lvs 624 shorts | run 14, 66ffb23 |
+| Static IR drop | <= 3% per rail | met: VDD 1.98%, VSS 2.06% (run 14: 2.84% and 2.07%), 16 um bumps on a 50 um pitch per rail | run 16, 1018014 |
+| DRC | clean | 377 deck markers in 8 rule groups on 96 of the 476 windows of run 16's GDS, from a detailed route left with 5,250 violations (run 14: 1,487 in 12 groups); sign-off's routing check 5,158 rule violations and 1,456 shorts (run 14: 23,170 and 6,212), lvs 338 shorts (run 14: 624) | run 16, 1018014 |
 | Cells | about 50,000, ceiling 100,000 | 67,300 synthesized, 79,431 after routing (without fill and taps) | run 14, 127385f |
-| Port skew at SS | <= 50 ps from the mean | 57.1 ps, 1 of 1,146 port registers, the gated first flop of a scan chain (run 10: 63.1 ps on 4) | run 14, 66ffb23 |
-| Clock slew at TT | <= 60 ps | 85.7 ps on 13 clock pins of a candidate queue head (run 10: 160.5 ps on 47) | run 14, 66ffb23 |
+| Port skew at SS | <= 50 ps from the mean | 159.1 ps, 863 of 1,140 port registers over at SS (7 at TT, 4 at FF); the pass-through ranks are clocked about 55 ps after the mean at SS (run 14: 57.1 ps on 1) | run 16, 1018014 |
+| Clock slew at TT | <= 60 ps | met: 38.5 ps, worst `gen_queue[2].queue.head[17]` (run 14: 85.7 ps on 13 pins) | run 16, 1018014 |
 | Global route overflow | none | 188 with the per-unit reset copies (run 16: 175 with the spread placement; run 14: 287; run 10: 245; run 09: 4,129) | run 17, acd6212; run 16, ff6e950; run 14, 14599e8 |
 | Detailed route | no violation | 5,250 router violations after round 8 of run 16's detailed route (run 14: 23,361 after round 5); run 17 still routing | run 16, ff6e950; run 14, 14599e8 |
 
@@ -106,52 +106,60 @@ Open:
   Sign-off's drc, lvs and routing checks ran on run 14's GDS beside run 16
   (drc on 96 of 476 windows): all three open, with 624 shorts traced by
   lvs, as expected from an unfinished route.
-- Setup: sign-off on run 14 missed by 174.1 ps at SS (554 endpoints, TNS
-  -24.2 ns), worst from a candidate queue's count to its head register, with
-  clock gate enables among the rest (run 10: -144.7 ps). Shift mode missed
-  by 5.2 ps on one endpoint. No layout meets timing at sign-off. Run 14's
-  final views come straight from the detailed route, without the post-route
-  repair. Run 16's spread placement ended global routing at -155.3 ps
-  (TNS -14.2 ns, flow estimate), the worst path the core reset: the second
-  staging flop after the synchronizer drives every clk register's
-  synchronous reset through seven buffers (878 ps). From acd6212 each unit
-  has its own copy of that flop; no layout with it has been routed yet
-  (run 17, below).
-- Hold: sign-off on run 14 missed by 4.6 ps at FF on 4 endpoints in both
-  modes, from the ingress history to the east lanes' history copy (run 10:
-  met). In runs 09 to 14 the hold repair after global routing spent ten
-  minutes or more on one endpoint.
-- IR drop: met on run 14 (VDD 2.84%, VSS 2.07%), the first routed layout
-  with the SRAM grid halo of c3efab7, which gave the rail on the edge of
-  the banks' keep-out its vias to M5 (run 10: VSS 3.80%).
-- Clocks: port skew 63.1 ps against 50 ps at SS on run 10, on 4 of 1,151
-  port registers, the worst the last flop of scan chain 12, which drives
-  `scan_out[12]` (run 09: 88.3 ps, 68 of its 72 misses on late pass-through
-  rank flops). Clock slew 160.5 ps against 60 ps at TT on 47 clock pins of
-  the candidate queues (run 10). Run 14 starts and ends each scan chain on
-  an ungated flop where its region has one (nine chains keep a gated end)
-  and splits the tree's long leaves (worst TT flop clock slew estimated at
-  35.6 ps, from 76.6); on run 14 sign-off measured port skew
-  57.1 ps on 1 of 1,146 port registers (the gated first flop of chain 6) and
-  clock slew 85.7 ps on 13 flops of the queue 4 head register. From run 16
-  a chain made only of gated flops borrows ungated ends from a neighbour
-  (20 ends borrowed, every chain now starts and ends ungated, 317 to 541
-  flops); no sign-off has measured it yet.
+- Setup: sign-off on run 16 missed by 258.8 ps at SS (1,435 endpoints,
+  TNS -90.3 ns), the worst path the core reset: the second staging flop
+  after the synchronizer drives every clk register's synchronous reset
+  through seven buffers, and `s_axis_tready` missed output setup by
+  36.7 ps on the same flop. From acd6212 each unit has its own copy of that
+  flop; run 17, which has them, ended global routing at -68.3 ps (TNS
+  -1.30 ns, flow estimate, against -155.3 ps and -14.2 ns for run 16), the
+  worst paths clock gate enables. Shift mode missed by 17.6 ps on 8
+  endpoints (APB crossing registers). Run 14 missed by 174.1 ps. No layout
+  meets timing at sign-off, and the final views of runs 14 and 16 come
+  straight from the detailed route, without the post-route repair.
+- Hold: sign-off on run 16 missed by 15.9 ps at FF on 6 endpoints in both
+  modes, bank 2's row address into its macro (run 14: 4.6 ps on 4). Run
+  16's hold repair after global routing worked 40 minutes on one bank
+  address pin and ended with RSZ-0064.
+- IR drop: met on run 16 (VDD 1.98%, VSS 2.06%) and run 14 (2.84% and
+  2.07%), the routed layouts with the SRAM grid halo of c3efab7, which gave
+  the rail on the edge of the banks' keep-out its vias to M5 (run 10: VSS
+  3.80%).
+- Clocks: clock slew at TT met on run 16 (38.5 ps; run 14: 85.7 ps on 13 pins),
+  after the tree's long leaves were split (from run 14). Port skew got
+  worse: 159.1 ps at SS, with 863 of 1,140 port registers more than 50 ps
+  from the mean (7 at TT, 4 at FF), because the pass-through ranks in the
+  edge columns are clocked about 55 ps after the mean at SS (run 14: 57.1 ps
+  on 1 register). Balancing the port registers against each other is the
+  next clock-tree change. Every scan chain starts
+  and ends on an ungated flop from run 16 (20 ends borrowed, 317 to 541
+  flops).
 - Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
   capacitance on extracted wires and reroutes only the changed nets, between
-  detailed routing and the final views. It first ran on run 14's route,
-  beside sign-off: on its own extraction at the start, WNS -174.1 ps (TNS
-  -24.2 ns) at SS, hold -6.3 ps at FF, 1,395 slew and 2 capacitance
-  violations. Its repair reached WNS -29.9 ps and hold +5.2 ps in its own
-  estimate (not signed off), and it was stopped in the detailed route of
-  the 3,248 changed nets when these records were written. It has not yet
-  completed on any layout, and run 14's final views come straight from the
-  detailed route (`make final_from_route`).
-- Run 14's sign-off run covered power, ir, corners, parasitics, slack,
-  clocks and electrical, and ended SIGNOFF FAIL (ir failed only on its pending row, now removed); run 10's covered
-  the layout and timing checks without routing, drc and lvs, and run 06's
-  was a full run; both ended SIGNOFF FAIL. Every miss stands in
-  `signoff/pending` with its figure. The design is not signed off.
+  detailed routing and the final views. It has not completed on any layout.
+  On run 14's route it was stopped in the detailed route of the changed
+  nets. On run 16's route it read WNS -258.8 ps, TNS -78.4 ns, hold
+  -15.9 ps and 4,684 slew violations, and its repair_design stopped with
+  RSZ-3006 on a scan enable net whose loads, the pass-through flops, it had
+  set dont_touch; 9be089f drops that setting. A trial of the repair on the
+  same route then reached WNS -86.4 ps (TNS -0.40 ns), hold +5.4 ps and 553
+  slew violations in its own estimate, without legalisation or rerouting.
+  Since 1018014 the stage reads its SPEF for both scenes: read once, it had
+  reached only the slow one, and the fast hold read 1.7 ps worse than
+  sign-off's on run 14. The final views of runs 14 and 16 come straight
+  from the detailed route (`make final_from_route`).
+- Run 16's sign-off run was complete (every check, drc on 96 of the 476
+  windows) and ended SIGNOFF FAIL: slack, clocks and record failed, and
+  routing, drc, lvs and electrical stayed open. Lock, size, structure,
+  design, bench, placement, crossings, coverage, equivalence, rtl, grid,
+  gate-level simulation, parasitics, corners, macros, power (121.5 mW at TT
+  on the workload), mutants, ir, exceptions, constrained, sdc and goals
+  passed. Record failed because `runs/signoff.csv` still holds run 06's
+  figures: the run was made without `--record`. Slack failed on the output
+  setup of `s_axis_tready`, which had no pending row, and clocks on the
+  clock slew row that no longer fails; both rows are brought up to date in
+  `signoff/pending`. Runs 14, 10 and 06 also ended SIGNOFF FAIL. Every miss
+  stands in `signoff/pending` with its figure. The design is not signed off.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
   is written but has not been run to the end on any layout, since no routed
