@@ -75,8 +75,14 @@ tenth of run 16's hold buffers was not traced.
 ================
 
 The detailed route was started from the global route database at 12
-threads and low priority beside run 16's sign-off (ROUTE_ROUNDS=10). It
-had not ended when these records were written, so no detailed-route,
+threads and low priority beside run 16's sign-off (ROUTE_ROUNDS=10). Its
+first rounds left slightly fewer violations than run 16's::
+
+    round       0        1
+    run 16      77,737   34,103
+    run 17      74,224   31,328
+
+It had not ended when these records were written, so no later round,
 extraction or sign-off figure of this run exists yet.
 
 4 Next

@@ -163,7 +163,7 @@ once it is.
      - -1,296
      - -3.7 ps at FF after global route
      - 188
-     - route running
+     - 31,328 router violations after round 1 (route running)
      - 26,527 after the tree
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of

@@ -28,13 +28,13 @@ rounds, all in the band between the key macros and the banks.
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 6299fa5 |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 6299fa5 |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 6299fa5 |
-| Outline | 1.6:1, 52% start | 271.94 x 169.83 um (1.601:1), 52.0% at the start, 58.1% final | run 14, 127385f |
-| SLVT share of instances | <= 25% | 1.6% (1,257 of 79,431 cells, taps and fill left out) | run 14, 127385f |
+| Outline | 1.6:1, 52% start | 271.94 x 169.83 um (1.601:1), 52.0% at the start, 59.0% final (run 14: 58.1%) | run 16, 1018014 |
+| SLVT share of instances | <= 25% | 5.8% (4,744 of 81,966 instances, `scripts/check_targets.tcl`; run 14: 1.6%) | run 16, 1018014 |
 | Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
 | Static IR drop | <= 3% per rail | met: VDD 1.98%, VSS 2.06% (run 14: 2.84% and 2.07%), 16 um bumps on a 50 um pitch per rail | run 16, 1018014 |
 | DRC | clean | 377 deck markers in 8 rule groups on 96 of the 476 windows of run 16's GDS, from a detailed route left with 5,250 violations (run 14: 1,487 in 12 groups); sign-off's routing check 5,158 rule violations and 1,456 shorts (run 14: 23,170 and 6,212), lvs 338 shorts (run 14: 624) | run 16, 1018014 |
-| Cells | about 50,000, ceiling 100,000 | 67,300 synthesized, 79,431 after routing (without fill and taps) | run 14, 127385f |
+| Cells | about 50,000, ceiling 100,000 | 67,514 synthesized with the reset copies (run 17); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 17, acd6212; run 16, 1018014 |
 | Port skew at SS | <= 50 ps from the mean | 159.1 ps, 863 of 1,140 port registers over at SS (7 at TT, 4 at FF); the pass-through ranks are clocked about 55 ps after the mean at SS (run 14: 57.1 ps on 1) | run 16, 1018014 |
 | Clock slew at TT | <= 60 ps | met: 38.5 ps, worst `gen_queue[2].queue.head[17]` (run 14: 85.7 ps on 13 pins) | run 16, 1018014 |
 | Global route overflow | none | 188 with the per-unit reset copies (run 16: 175 with the spread placement; run 14: 287; run 10: 245; run 09: 4,129) | run 17, acd6212; run 16, ff6e950; run 14, 14599e8 |
