@@ -24,10 +24,10 @@ rounds, all in the band between the key macros and the banks.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -258.8 ps at SS in func mode (1,435 endpoints, TNS -90.3 ns), worst the core reset from its single staging flop, which acd6212 replaces by per-unit copies; final views straight from the detailed route, without the post-route repair (run 14: -174.1 ps) | run 16, 1018014 |
 | Hold at FF | met | sign-off -15.9 ps at FF on 6 endpoints in both modes, bank 2 row address into its macro (run 14: -4.6 ps on 4) | run 16, 1018014 |
-| Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 6299fa5 |
-| Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 6299fa5 |
-| Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 6299fa5 |
-| Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 6299fa5 |
+| Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 0b7180a |
+| Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 0b7180a |
+| Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 0b7180a |
+| Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 0b7180a |
 | Outline | 1.6:1, 52% start | 271.94 x 169.83 um (1.601:1), 52.0% at the start, 59.0% final (run 14: 58.1%) | run 16, 1018014 |
 | SLVT share of instances | <= 25% | 5.8% (4,744 of 81,966 instances, `scripts/check_targets.tcl`; run 14: 1.6%) | run 16, 1018014 |
 | Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
@@ -63,10 +63,10 @@ crossings, placement, macros, the power grid's connectivity, parasitics,
 corners and power. On run 10's GDS, sign-off's placement, macros, grid,
 parasitics, corners, power, sdc, constrained and exceptions checks pass
 again, and so do hold in both modes, setup in shift mode, output setup and
-capacitance. The scan flush passes on run 06's final netlist (30 chains,
-15,926 flops), and `scripts/check_targets.tcl` passes on run 14's final
-database (utilization, outline, pin edges, SLVT share, 30 chains of 317 to
-539 flops with all 15,927 scan flops chained).
+capacitance. On run 16's final views the scan flush passes (30 chains,
+15,927 flops), `scripts/check_targets.tcl` passes (utilization, outline,
+pin edges, SLVT share, 30 chains of 317 to 541 flops with all 15,927 scan
+flops chained), and so does the four-state reset check on its netlist.
 
 Open:
 
