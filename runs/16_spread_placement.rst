@@ -213,6 +213,11 @@ because output setup had no pending row, clocks because the clock slew row
 no longer failed, and record because ``runs/signoff.csv`` holds run 06's
 figures and this run was made without ``--record``.
 
+The project's own checks passed on the same views: the scan flush (30
+chains, 15,927 flops, 10 minutes in Icarus), ``scripts/check_targets.tcl``
+(utilization 59.0%, SLVT 5.8% of 81,966 instances, 317 to 541 flops a
+chain) and the four-state reset check.
+
 ``runs/16_final.png`` is the final stage's picture (``final.png``), scaled
 to 60% with 64 colours by ImageMagick's ``convert``.
 
