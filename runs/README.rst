@@ -158,13 +158,13 @@ once it is.
      - 26,887 routed
    * - `17 <17_reset_copies.rst>`_
      - acd6212 [8]
-     - detailed route (running when recorded)
-     - -68.3 after global route and repair
-     - -1,296
-     - -3.7 ps at FF after global route
+     - GDS from the detailed route, full sign-off (post-route stopped)
+     - -243.3 at sign-off (func, SS)
+     - -40,740
+     - -8.3 ps at FF
      - 188
-     - 31,328 router violations after round 1 (route running)
-     - 26,527 after the tree
+     - 3,900 router violations after round 10; 233 deck markers on 101 windows
+     - 26,853 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.

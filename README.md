@@ -22,8 +22,8 @@ rounds, all in the band between the key macros and the banks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -258.8 ps at SS in func mode (1,435 endpoints, TNS -90.3 ns), worst the core reset from its single staging flop, which acd6212 replaces by per-unit copies; final views straight from the detailed route, without the post-route repair (run 14: -174.1 ps) | run 16, 1018014 |
-| Hold at FF | met | sign-off -15.9 ps at FF on 6 endpoints in both modes, bank 2 row address into its macro (run 14: -4.6 ps on 4) | run 16, 1018014 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -243.3 ps at SS in func mode (824 endpoints, TNS -40.7 ns), worst the bank 3 lane match flags; final views straight from the detailed route, without the post-route repair, whose stage was stopped (run 16: -258.8 ps on the core reset) | run 17, acd6212 |
+| Hold at FF | met | sign-off -8.3 ps at FF on 15 endpoints in both modes, scan input into a pass-through rank (run 16: -15.9 ps on 6) | run 17, acd6212 |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 0b7180a |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 0b7180a |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 0b7180a |
@@ -33,12 +33,12 @@ rounds, all in the band between the key macros and the banks.
 | Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
 | Static IR drop | <= 3% per rail | met: VDD 1.98%, VSS 2.06% (run 14: 2.84% and 2.07%), 16 um bumps on a 50 um pitch per rail | run 16, 1018014 |
-| DRC | clean | 377 deck markers in 8 rule groups on 96 of the 476 windows of run 16's GDS, from a detailed route left with 5,250 violations (run 14: 1,487 in 12 groups); sign-off's routing check 5,158 rule violations and 1,456 shorts (run 14: 23,170 and 6,212), lvs 338 shorts (run 14: 624) | run 16, 1018014 |
+| DRC | clean | 233 deck markers in 8 rule groups on 101 windows of run 17's GDS, from a detailed route left with 3,900 violations after round 10 (run 16: 377 on 96); sign-off's routing check 3,832 router violations and 1,000 or more shorts (run 16: 5,158 and 1,456), lvs 222 shorts, one VDD to VSS (run 16: 338) | run 17, acd6212 |
 | Cells | about 50,000, ceiling 100,000 | 67,514 synthesized with the reset copies (run 17); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 17, acd6212; run 16, 1018014 |
-| Port skew at SS | <= 50 ps from the mean | 159.1 ps, 863 of 1,140 port registers over at SS (7 at TT, 4 at FF); the pass-through ranks are clocked about 55 ps after the mean at SS (run 14: 57.1 ps on 1) | run 16, 1018014 |
-| Clock slew at TT | <= 60 ps | met: 38.5 ps, worst `gen_queue[2].queue.head[17]` (run 14: 85.7 ps on 13 pins) | run 16, 1018014 |
+| Port skew at SS | <= 50 ps from the mean | 112.2 ps, 915 of 1,143 port registers over at SS, worst a lookup key read register at 551.5 ps against a mean of 439.3 ps (run 16: 159.1 ps) | run 17, acd6212 |
+| Clock slew at TT | <= 60 ps | met: 50.4 ps (run 16: 38.5 ps) | run 17, acd6212 |
 | Global route overflow | none | 188 with the per-unit reset copies (run 16: 175 with the spread placement; run 14: 287; run 10: 245; run 09: 4,129) | run 17, acd6212; run 16, ff6e950; run 14, 14599e8 |
-| Detailed route | no violation | 5,250 router violations after round 8 of run 16's detailed route (run 14: 23,361 after round 5); run 17 still routing | run 16, ff6e950; run 14, 14599e8 |
+| Detailed route | no violation | 3,900 router violations after round 10 of run 17's detailed route (run 16: 5,250 after round 8); run 17's post-route incremental route counted 2,016,908 in its first round and was stopped | run 17, acd6212 |
 
 ## What is closed and what is open
 
@@ -106,6 +106,16 @@ Open:
   Sign-off's drc, lvs and routing checks ran on run 14's GDS beside run 16
   (drc on 96 of 476 windows): all three open, with 624 shorts traced by
   lvs, as expected from an unfinished route.
+- Run 17 (per-unit reset copies, acd6212) was routed in ten rounds to
+  3,900 violations and signed off whole on its final views straight from
+  the detailed route: SIGNOFF FAIL, 22 checks pass; setup -243.3 ps at SS
+  (824 endpoints, bank 3 lane match flags), shift -97.8 ps, hold -8.3 ps,
+  port skew 112.2 ps, slew 4,138 pins, drc 233 markers, lvs 222 shorts, IR
+  2.14%; the core reset no longer appears among failing paths. Its
+  post-route repair estimated -22.5 ps and hold +5.1 ps, but the
+  incremental detailed route after it counted 2,016,908 violations in its
+  first round and was stopped, cause not traced (`runs/17_reset_copies.rst`).
+  Scan flush and reset check pass on these views.
 - Setup: sign-off on run 16 missed by 258.8 ps at SS (1,435 endpoints,
   TNS -90.3 ns), the worst path the core reset: the second staging flop
   after the synchronizer drives every clk register's synchronous reset
