@@ -23,7 +23,7 @@ if {[llength $banned] == 0} {
 proc constrain_eco {} {
     global kit banned
     constrain_design
-    source $kit/setRC.tcl
+    source
     set_wire_rc -clock -layer M5
     set_dont_use [get_lib_cells -quiet $banned]
 }
@@ -43,8 +43,7 @@ set_dont_touch [get_cells passthrough.*]
 
 # ---- extraction with the updated rules --------------------------------------
 # The port registers are read again once parasitics exist, as in route.tcl.
-prepare_extraction
-extract_spef $kit/rcx_patterns.rules $build/eco_start.spef
+extract_spef $::env(ECO_START) $kit/rcx_patterns.rules $build/eco_start.spef
 constrain_eco
 read_spef_scenes $build/eco_start.spef
 set_port_hold_margin 15
@@ -134,10 +133,10 @@ set route_rounds 30
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} { set route_rounds $::env(ECO_ROUTE_ROUNDS) }
 route_and_fill $route_rounds eco_route
 
+save_stage post_route
+
 # ---- timing at the updated RC -----------------------------------------------
-extract_spef $kit/rcx_patterns.rules $build/eco_final.spef
+extract_spef $build/post_route.odb $kit/rcx_patterns.rules $build/eco_final.spef
 report_repair_timing eco_final
 report_design_area
 report_cell_usage
-
-save_stage post_route

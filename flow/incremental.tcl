@@ -3,17 +3,24 @@
 # ============================================================================
 
 # ---- extraction -------------------------------------------------------------
-# The rules hold no via resistance, so the cuts get the ohms of setRC.tcl.
-proc prepare_extraction {} {
-    foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-        [[ord::get_db_tech] findLayer $via] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-}
+# Extraction runs in a child session (extract.tcl) on a saved database. In
+# the same session it rewrote every routed wire and dropped the router's
+# patches, and the incremental detailed route of run 17 then counted
+# 2,016,908 violations in its first round, against 3,900 in the route it
+# started from.
+set flow_dir [file dirname [file normalize [info script]]]
 
-proc extract_spef {rules spef} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+proc extract_spef {odb rules spef} {
+    global flow_dir
+    file delete $spef
+    set ::env(EXTRACT_ODB)   $odb
+    set ::env(EXTRACT_RULES) $rules
+    set ::env(EXTRACT_SPEF)  $spef
+    exec openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+        $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        utl::error FLW 80 "extraction of $odb wrote no $spef"
+    }
     read_spef_scenes $spef
 }
 

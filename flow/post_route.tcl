@@ -14,8 +14,7 @@ set reports $build/reports
 
 # ---- extracted timing -------------------------------------------------------
 # The port registers are read again once parasitics exist, as in route.tcl.
-prepare_extraction
-extract_spef $platform/rcx_patterns.rules $build/post_route_start.spef
+extract_spef $build/route.odb $platform/rcx_patterns.rules $build/post_route_start.spef
 constrain_design
 read_spef_scenes $build/post_route_start.spef
 set_port_hold_margin 15
@@ -42,10 +41,10 @@ set route_rounds 30
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
 
+save_stage post_route
+
 # ---- timing after the repair ------------------------------------------------
-extract_spef $platform/rcx_patterns.rules $build/post_route.spef
+extract_spef $build/post_route.odb $platform/rcx_patterns.rules $build/post_route.spef
 report_repair_timing post_route
 report_design_area
 report_cell_usage
-
-save_stage post_route
