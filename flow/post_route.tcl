@@ -29,6 +29,13 @@ remove_fillers
 global_route -start_incremental
 set snapshot [layout_snapshot]
 
+# Port budgets count from the register nearest the mean latency, which the
+# balance can move, so the constraints are read again after it.
+if {[balance_register_tree clk] > 0} {
+    constrain_design
+    set_port_hold_margin 15
+}
+
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
     -skip_buffer_removal -verbose
@@ -46,5 +53,6 @@ save_stage post_route
 # ---- timing after the repair ------------------------------------------------
 extract_spef $build/post_route.odb $platform/rcx_patterns.rules $build/post_route.spef
 report_repair_timing post_route
+port_register_offset clk [clock_port_registers clk]
 report_design_area
 report_cell_usage
