@@ -28,6 +28,8 @@ module pme_tb;
   localparam int  CORE_CUT_BEAT      = 200;
   localparam int  PULSE_BEAT         = 200;
   localparam int  PULSE_WINDOW       = 8;
+  localparam int  CUT_SWEEP_NS       = 30;
+  localparam int  CUT_ROW            = 1;
   localparam int  APB_CUT_BEAT       = 300;
   localparam int  AGE_PAUSE_BEAT     = 64;
   localparam int  AGE_BUSY_ROWS      = 464;
@@ -1463,7 +1465,8 @@ module pme_tb;
   endtask
 
   // core reset: mid-traffic, during APB accesses, short pulses cutting a
-  // counter read and a table write, pulses shorter than a clk period
+  // counter read and a table write, pulses shorter than a clk period, table
+  // commands cut in every bank, one-edge resets in test mode
   task automatic run_core_reset();
     logic [31:0]     value;
     logic [31:0]     cut_command;
@@ -1610,17 +1613,31 @@ module pme_tb;
     finish_segment("core_reset segment 3");
     check_status(1'b1, enable_shadow, "core_reset segment 3");
     check_counters("core_reset segment 3");
-    run_short_pulse(4, 1'b1, "core_reset segment 4 (zero run)");
-    run_short_pulse(6, 1'b0, "core_reset segment 6 (abab run, two patterns a bank)");
+    run_short_pulse(4, 1'b1, 1'b0, "core_reset segment 4 (zero run)");
+    run_short_pulse(6, 1'b0, 1'b0, "core_reset segment 6 (abab run, two patterns a bank)");
+    run_table_cuts();
+    run_segment(7, READY_HIGH, "core_reset segment 7 (after the table cuts)");
     run_test_mode();
+    run_short_pulse(4, 1'b1, 1'b1, "core_reset segment 4 in test mode (one reset edge)");
+    run_short_pulse(6, 1'b0, 1'b1, "core_reset segment 6 in test mode (one reset edge)");
   endtask
 
   // rst_n pulse shorter than a clk period in mid-traffic, then segment
   // cut + 1 on the kept rows
-  task automatic run_short_pulse(input int cut, input bit full_rate, input string label);
+  task automatic run_short_pulse(input int cut, input bit full_rate, input bit one_edge, input string label);
     int pulse_beat;
     int received;
     int held;
+
+    // Test mode bypasses the synchronizers, so a pulse across one rising
+    // edge resets the core at that edge alone. Every stage valid must still
+    // clear, with no second reset edge to flush what the first one missed.
+    if (one_edge) begin
+      @(negedge clk);
+      test_mode = 1'b1;
+      repeat (2)
+        @(posedge pclk);
+    end
 
     load_segment(cut);
     run_apb_lines(0, apb_lines, 1'b0, $sformatf("%s apb", label));
@@ -1646,27 +1663,44 @@ module pme_tb;
                      label, drive_next - PULSE_WINDOW, drive_next - 1));
 
     // The pulse falls and rises between a falling and a rising clk edge, so
-    // only the synchronizer's asynchronous pins see rst_n low.
+    // only the synchronizer's asynchronous pins see rst_n low. In test mode
+    // it spans the rising edge after the one that takes the offered beat,
+    // and no pclk edge.
     pulse_beat = drive_next;
-    #(clock_period_ns * 0.1);
-    rst_n = 1'b0;
-    #(clock_period_ns * 0.2);
-    rst_n = 1'b1;
+    if (one_edge) begin
+      #(clock_period_ns * 0.9);
+      rst_n = 1'b0;
+      #(clock_period_ns * 0.7);
+      rst_n = 1'b1;
+    end else begin
+      #(clock_period_ns * 0.1);
+      rst_n = 1'b0;
+      #(clock_period_ns * 0.2);
+      rst_n = 1'b1;
+    end
 
     // records up to edge k + 1 belong to the cut segment
-    wait (!core_hold[1]);
-    @(negedge clk);
-    received     = expect_next;
-    segment_open = 1'b0;
-    wait (core_hold[1]);
-    @(negedge clk);
+    if (one_edge) begin
+      @(negedge clk);
+      received     = expect_next;
+      segment_open = 1'b0;
+    end else begin
+      wait (!core_hold[1]);
+      @(negedge clk);
+      received     = expect_next;
+      segment_open = 1'b0;
+      wait (core_hold[1]);
+      @(negedge clk);
+    end
     s_axis_tvalid = 1'b0;
     drive_offered = 1'b0;
     drive_enable  = 1'b0;
     $display("%s: %0.1f ns pulse with beat %0d offered (%0d cycles of waiting beats in the %0d before), %0d beats taken after it, %0d of %0d records before the reset",
-             label, clock_period_ns * 0.2, pulse_beat, held, PULSE_WINDOW, drive_next - pulse_beat, received,
-             expect_records);
-    if (drive_next == pulse_beat || drive_next > pulse_beat + 2)
+             label, clock_period_ns * (one_edge ? 0.7 : 0.2), pulse_beat, held, PULSE_WINDOW, drive_next - pulse_beat,
+             received, expect_records);
+    if (one_edge && drive_next != pulse_beat + 1)
+      fail($sformatf("%s: %0d beats taken after the pulse, expected 1", label, drive_next - pulse_beat));
+    if (!one_edge && (drive_next == pulse_beat || drive_next > pulse_beat + 2))
       fail($sformatf("%s: %0d beats taken after the pulse, expected 1 or 2", label, drive_next - pulse_beat));
     if (received == 0 || received >= expect_records)
       fail($sformatf("%s: %0d of %0d records before the pulse, so it cut no traffic (model)", label, received,
@@ -1681,6 +1715,168 @@ module pme_tb;
     check_counters($sformatf("%s after the pulse", label));
 
     run_segment(cut + 1, READY_HIGH, $sformatf("core_reset segment %0d (after the pulse)", cut + 1));
+    if (one_edge) begin
+      @(negedge clk);
+      test_mode = 1'b0;
+      repeat (2)
+        @(posedge pclk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Table commands cut by a core reset
+  // ==========================================================================
+
+  task automatic stage_row(input logic [255:0] row, input int words, input string label);
+    for (int word = 0; word < words; word++)
+      if (data_mask[word] != '1 || data_shadow[word] !== row[32*word +: 32])
+        apb_write_check(ADDRESS_TABLE_DATA + 12'(4 * word), row[32*word +: 32], 1'b0, label);
+  endtask
+
+  // staging words as read, which become the shadow
+  task automatic read_staged(output logic [255:0] row, input int words, input string label);
+    row = '0;
+    for (int word = 0; word < words; word++) begin
+      logic [31:0] value;
+      apb_read(ADDRESS_TABLE_DATA + 12'(4 * word), value, 1'b0, label);
+      row[32*word +: 32] = value;
+      data_shadow[word]  = value;
+      data_mask[word]    = '1;
+    end
+  endtask
+
+  // One table command with a two-edge core reset falling delay_ns after the
+  // end of its setup phase. The transfer ends either way, and the core
+  // registers are given time to leave reset before the next access.
+  task automatic cut_command(input logic [31:0] command, input int delay_ns, output bit error, input string label);
+    logic [31:0] unused;
+    bit          aborted;
+    fork
+      apb_transfer(1'b1, ADDRESS_TABLE_COMMAND, command, unused, error, aborted);
+      begin
+        @(apb_setup_ended);
+        #(real'(delay_ns));
+        @(negedge clk);
+        #(clock_period_ns * 0.1);
+        rst_n = 1'b0;
+        #(clock_period_ns * 0.2);
+        rst_n = 1'b1;
+      end
+    join
+    if (aborted)
+      fail($sformatf("%s: TBL_CMD write %08h cut at %0d ns did not complete", label, command, delay_ns));
+    repeat (RESET_SETTLE_PCLKS)
+      @(posedge pclk);
+  endtask
+
+  // Pattern writes to row CUT_ROW of one bank, cut at every nanosecond of
+  // the access. They alternate between the loaded row and its complement, so
+  // that a readback tells which of the two the bank holds.
+  task automatic cut_pattern_writes(input int bank, input string label);
+    int           index;
+    int           kept;
+    int           written;
+    int           completed;
+    bit           error;
+    logic [255:0] original;
+    logic [255:0] current;
+    logic [255:0] target;
+    logic [255:0] row;
+
+    index = 256 * bank + CUT_ROW;
+    if (!pattern_known[index]) begin
+      fail($sformatf("%s: pattern row %0d is not loaded (model)", label, index));
+      return;
+    end
+    original = pattern_shadow[index];
+    current  = original;
+
+    // cut writes
+    kept      = 0;
+    written   = 0;
+    completed = 0;
+    for (int delay = 0; delay < CUT_SWEEP_NS && !stop_request; delay++) begin
+      target = current === original ? ~original : original;
+      stage_row(target, 8, label);
+      cut_command(table_command(1'b1, TABLE_PATTERN, index), delay, error, label);
+      pattern_known[index] = 1'b0;
+      apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b0, TABLE_PATTERN, index), 1'b0,
+                      $sformatf("%s row %0d read after a write cut at %0d ns", label, index, delay));
+      read_staged(row, 8, label);
+      if (row === target) begin
+        current = target;
+        if (error)
+          written++;
+        else
+          completed++;
+      end else if (row === current && error) begin
+        kept++;
+      end else begin
+        fail($sformatf("%s: row %0d reads %064h after a write of %064h cut at %0d ns (PSLVERR %0d), expected the whole row or the row before, %064h",
+                       label, index, row, target, delay, error, current));
+        current = row;
+      end
+      pattern_shadow[index] = current;
+      pattern_known[index]  = !$isunknown(current);
+    end
+    $display("%s: %0d pattern writes cut: %0d kept the row, %0d wrote it with PSLVERR, %0d completed", label,
+             CUT_SWEEP_NS, kept, written, completed);
+    if (kept == 0 || written == 0)
+      fail($sformatf("%s: no cut write both ended with PSLVERR and kept the row, and another wrote it (bench timing)",
+                     label));
+
+    // the next commands to the bank complete and read back
+    for (int pass = 0; pass < 2; pass++) begin
+      target = pass == 0 ? ~original : original;
+      stage_row(target, 8, label);
+      apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_PATTERN, index), 1'b0,
+                      $sformatf("%s row %0d written after the cuts", label, index));
+      table_readback(TABLE_PATTERN, index, $sformatf("%s row %0d after the cuts", label, index));
+    end
+  endtask
+
+  // Displacement and key rows are written with the value they already hold,
+  // so the tables stay as loaded whichever way each cut goes.
+  task automatic cut_word_commands(input int kind, input int address, input string label);
+    logic [255:0] value;
+    bit           error;
+
+    value = kind == TABLE_DISPLACEMENT ? 256'(displacement_shadow[address % 256]) : 256'(key_shadow[address]);
+    for (int delay = 0; delay < CUT_SWEEP_NS && !stop_request; delay++) begin
+      stage_row(value, 1, label);
+      cut_command(table_command(1'b1, kind, address), delay, error, label);
+      table_readback(kind, address, $sformatf("%s row %0d after a write cut at %0d ns", label, address, delay));
+    end
+  endtask
+
+  // table commands in every bank cut by two-edge core resets, then the
+  // engine checked against its reset values
+  task automatic run_table_cuts();
+    int key_row;
+    int displacement_row;
+
+    for (int bank = 0; bank < 4 && !stop_request; bank++)
+      cut_pattern_writes(bank, $sformatf("core_reset bank %0d cuts", bank));
+
+    key_row          = -1;
+    displacement_row = -1;
+    for (int row = 0; row < 1024 && key_row < 0; row++)
+      if (key_known[row] && key_shadow[row][31])
+        key_row = row;
+    for (int row = 0; row < 256 && displacement_row < 0; row++)
+      if (displacement_known[row] && displacement_shadow[row][20])
+        displacement_row = row;
+    if (key_row < 0 || displacement_row < 0) begin
+      fail("core_reset: no valid key or displacement row to cut (model)");
+      return;
+    end
+    cut_word_commands(TABLE_DISPLACEMENT, displacement_row, "core_reset displacement cuts");
+    cut_word_commands(TABLE_KEY, key_row, "core_reset key cuts");
+
+    apb_read_check(ADDRESS_CTRL, 32'h0, '1, "core_reset CTRL after the table cuts");
+    apb_read_check(ADDRESS_HASH_MIX, 32'h0, '1, "core_reset HASH_MIX after the table cuts");
+    check_status(1'b1, 1'b0, "core_reset after the table cuts");
+    check_counters("core_reset after the table cuts");
   endtask
 
   // test_mode 1 with scan_en 0 bypasses the reset synchronizers, so each
