@@ -29,12 +29,11 @@ remove_fillers
 global_route -start_incremental
 set snapshot [layout_snapshot]
 
-# Port budgets count from the register nearest the mean latency, which the
-# balance can move, so the constraints are read again after it.
-if {[balance_register_tree clk] > 0} {
-    constrain_design
-    set_port_hold_margin 15
-}
+# The port registers' latency against all registers', before and after
+# repair. Removing delay buffers from the register tree's root chain here
+# stopped global routing with GRT-0703 on the merged net (run 18), so the
+# balance is made after the clock tree instead.
+port_register_offset clk [clock_port_registers clk]
 
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
