@@ -14,7 +14,7 @@ final:  $(BUILD)/final.gds
 $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call stamped,flow/scan_stitch.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,scan_stitch)
 
-$(BUILD)/cts.odb: $(BUILD)/stitch.odb $(call stamped,flow/cts.tcl $(STAGE_COMMON))
+$(BUILD)/cts.odb: $(BUILD)/stitch.odb $(call stamped,flow/cts.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,cts)
 
 # Global routing with its repairs takes over an hour, and detailed routing
@@ -26,7 +26,7 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call stamped,flow/droute.tcl $(S
 	$(call RUN_STAGE,droute)
 
 # Repair on extracted wires, with only the changed nets routed again.
-$(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl $(STAGE_COMMON))
+$(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,post_route)
 
 $(BUILD)/final.gds: $(BUILD)/post_route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ---- corners ----------------------------------------------------------------
 define_corner_scenes
@@ -184,6 +185,19 @@ estimate_parasitics -placement
 constrain_design
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# ---- register tree balance --------------------------------------------------
+# On run 18's route the port registers' mean latency came out 49.2 ps after
+# the mean of all registers at SS (30.7 ps at FF), against 6.6 ps (9.1 ps)
+# estimated here, and sign-off read run 16's pass-through ranks about 55 ps
+# late. The register tree's root chain is therefore shortened until the
+# estimate leaves room for those 43 ps.
+if {[balance_register_tree clk 10.0 43.0] > 0} {
+    detailed_placement
+    constrain_design
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 set reports $build/reports
 foreach scene {slow fast} {

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 define_corner_scenes
 
 set ::clock_tree_built 1
