@@ -1835,6 +1835,64 @@ module pme_tb;
     end
   endtask
 
+  // Pattern reads of row CUT_ROW of one bank, cut at every nanosecond of the
+  // access. The staging words hold a marker, so a readback tells whether the
+  // read loaded them. A read that ends without PSLVERR has completed, so all
+  // eight words must hold the row.
+  task automatic cut_pattern_reads(input int bank, input string label);
+    int           index;
+    int           loaded;
+    int           unloaded;
+    bit           error;
+    logic [255:0] marker;
+    logic [255:0] row;
+
+    index    = 256 * bank + CUT_ROW;
+    loaded   = 0;
+    unloaded = 0;
+    for (int delay = 0; delay < CUT_SWEEP_NS && !stop_request; delay++) begin
+      for (int word = 0; word < 8; word++)
+        marker[32*word +: 32] = {16'hc0de, 8'(delay), 8'(word)};
+      stage_row(marker, 8, label);
+      cut_command(table_command(1'b0, TABLE_PATTERN, index), delay, error, label);
+      read_staged(row, 8, label);
+      if (row === pattern_shadow[index])
+        loaded++;
+      else if (row === marker && error)
+        unloaded++;
+      else
+        fail($sformatf("%s: TBL_DATA holds %064h after a read of row %0d cut at %0d ns (PSLVERR %0d), expected the row %064h or the staged %064h",
+                       label, row, index, delay, error, pattern_shadow[index], marker));
+    end
+    $display("%s: %0d pattern reads cut: %0d loaded TBL_DATA, %0d left it", label, CUT_SWEEP_NS, loaded, unloaded);
+    if (unloaded == 0)
+      fail($sformatf("%s: no cut read ended with PSLVERR (bench timing)", label));
+    table_readback(TABLE_PATTERN, index, $sformatf("%s row %0d read after the cut reads", label, index));
+  endtask
+
+  task automatic cut_word_reads(input int kind, input int address, input string label);
+    logic [31:0]  value;
+    logic [255:0] marker;
+    logic [255:0] row;
+    bit           error;
+    int           loaded;
+
+    value  = kind == TABLE_DISPLACEMENT ? 32'(displacement_shadow[address % 256]) : key_shadow[address];
+    loaded = 0;
+    for (int delay = 0; delay < CUT_SWEEP_NS && !stop_request; delay++) begin
+      marker = 256'({16'hc0de, 8'(kind), 8'(delay)});
+      stage_row(marker, 1, label);
+      cut_command(table_command(1'b0, kind, address), delay, error, label);
+      read_staged(row, 1, label);
+      if (row[31:0] === value)
+        loaded++;
+      else if (row[31:0] !== marker[31:0] || !error)
+        fail($sformatf("%s: TBL_DATA0 holds %08h after a read of row %0d cut at %0d ns (PSLVERR %0d), expected %08h or the staged %08h",
+                       label, row[31:0], address, delay, error, value, marker[31:0]));
+    end
+    $display("%s: %0d reads of row %0d cut, %0d loaded TBL_DATA0", label, CUT_SWEEP_NS, address, loaded);
+  endtask
+
   // Displacement and key rows are written with the value they already hold,
   // so the tables stay as loaded whichever way each cut goes.
   task automatic cut_word_commands(input int kind, input int address, input string label);
@@ -1855,8 +1913,10 @@ module pme_tb;
     int key_row;
     int displacement_row;
 
-    for (int bank = 0; bank < 4 && !stop_request; bank++)
+    for (int bank = 0; bank < 4 && !stop_request; bank++) begin
       cut_pattern_writes(bank, $sformatf("core_reset bank %0d cuts", bank));
+      cut_pattern_reads(bank, $sformatf("core_reset bank %0d cuts", bank));
+    end
 
     key_row          = -1;
     displacement_row = -1;
@@ -1872,6 +1932,8 @@ module pme_tb;
     end
     cut_word_commands(TABLE_DISPLACEMENT, displacement_row, "core_reset displacement cuts");
     cut_word_commands(TABLE_KEY, key_row, "core_reset key cuts");
+    cut_word_reads(TABLE_DISPLACEMENT, displacement_row, "core_reset displacement cuts");
+    cut_word_reads(TABLE_KEY, key_row, "core_reset key cuts");
 
     apb_read_check(ADDRESS_CTRL, 32'h0, '1, "core_reset CTRL after the table cuts");
     apb_read_check(ADDRESS_HASH_MIX, 32'h0, '1, "core_reset HASH_MIX after the table cuts");
