@@ -12,7 +12,9 @@ number, with the fix now in the Eunice-PME Specification, the test or run that
 covers it, and its status. Findings R11 and R12 came later, from the bench runs
 and from the derivation of the accept rules on the RTL. R13 to R17 come from a
 second review of the plan against the requirements, in which each case was
-worked by hand and then run on the design as it stood.
+worked by hand and then run on the design as it stood. R18 came from the table
+reads cut by a core reset, which bench run core_reset checks from commit
+7778b06 on.
 
 The bench runs are those of the self-checking top-level testbench on the RTL,
 in the bench check of ``signoff run --only lock,design,bench`` at commit
@@ -268,6 +270,28 @@ in the bench check of ``signoff run --only lock,design,bench`` at commit
      - Bench run packets, segment 2, pass: the stream stops within the
        pipeline's depth of the write, a key-row read succeeds once idle, and
        a pattern that spans the cut is found at its position.
+     - closed
+   * - R18
+     - A table read is cut by a 0.2 ns rst_n pulse 26 ns after its setup
+       phase, while the core holds the acknowledge for the read row. The
+       first reset edge clears response_error, and at the second one the
+       core, already idle with the request still high, answers it and
+       writes 0 into the low response word. At the next pclk edge the APB
+       side finishes the handshake on the acknowledge it synchronized before
+       the reset, and the transfer completes one pclk edge later, before the
+       slave sees the core reset. The read ends without PSLVERR and loads
+       TBL_DATA0 with 0, in every bank and for the displacement and key
+       tables.
+     - high
+     - The core takes no request and captures no table row while in reset,
+       and response_error has no reset, so the error and data that the APB
+       side can still read belong to one answer. ``pme_regs`` asserts that
+       the response holds across every reset edge. Specification, section
+       7.3.
+     - Bench run core_reset, pass: pattern reads of row 1 in each bank and
+       displacement and key reads, each cut at every nanosecond from 0 to
+       29 ns, either load the row or end with PSLVERR and keep the staged
+       marker. The run failed 6 checks before the fix.
      - closed
 
 2 Found sound

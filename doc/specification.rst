@@ -513,6 +513,11 @@ A core reset clears the request and ends the access with PSLVERR. In its first
 cycle after reset the core answers a request that is still high with an error
 and no table access, so the handshake cannot hang (R5).
 
+The core reset leaves the response error and data as they are, and while in
+reset the core takes no request and captures no table row. The APB side may
+still finish an access on an acknowledge it synchronized before the reset, and
+it then reads the error and data of that one answer (R18).
+
 7.4 Test
 --------
 

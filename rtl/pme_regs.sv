@@ -92,8 +92,11 @@ module pme_regs (
     .sync_out (request_sync)
   );
 
+  // No request is taken in reset, so the response keeps the last answer. The
+  // APB side can still finish on that answer through an acknowledge it
+  // synchronized before the reset.
   assign idle  = front_idle & back_idle;
-  assign start = (state == IDLE) & request_sync;
+  assign start = reset_n & (state == IDLE) & request_sync;
 
   // ---- table command fields ------------------------------------------------
   logic       command_write;
@@ -225,11 +228,11 @@ module pme_regs (
     end
   end
 
-  // Only a request can fail; a table command that has started always succeeds.
+  // Only a request can fail, and a table command that has started always
+  // succeeds. The error has no reset, so it stays paired with the response
+  // data across a core reset.
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      response_error <= 1'b0;
-    else if (start)
+    if (start)
       response_error <= respond_error;
   end
 
@@ -335,8 +338,8 @@ module pme_regs (
   logic        response_low_clk;
   logic        response_high_clk;
 
-  assign capture_table   = (state == TABLE_CAPTURE);
-  assign capture_pattern = (state == PATTERN_WAIT) & pattern_done_delayed & !pattern_command_write;
+  assign capture_table   = reset_n & (state == TABLE_CAPTURE);
+  assign capture_pattern = reset_n & (state == PATTERN_WAIT) & pattern_done_delayed & !pattern_command_write;
 
   always_comb begin
     if (table_disp_read)
@@ -451,6 +454,20 @@ module pme_regs (
       if (capture_pattern)
         assert (pattern_read_data == pattern_read_previous);
     end
+  end
+
+  // response held through a core reset
+  logic         reset_previous_n;
+  logic [256:0] response_previous;
+
+  always_ff @(posedge clk) begin
+    reset_previous_n  <= reset_n;
+    response_previous <= {response_error, response_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_previous_n)
+      assert ({response_error, response_data} == response_previous);
   end
 
 endmodule
