@@ -100,8 +100,9 @@ proc legalise_changed {snapshot free} {
 
 # ---- rerouting --------------------------------------------------------------
 # Nets whose pins changed or moved lose their wires, so the detailed router
-# routes them again from the new guides and keeps every other net.
-proc reroute_changed {snapshot congestion_report} {
+# routes them again from the new guides and keeps every other net. With
+# every_wire set, all signal nets lose their wires and keep their guides.
+proc reroute_changed {snapshot congestion_report {every_wire 0}} {
     lassign $snapshot places terms
     set block [ord::get_db_block]
     set moved [dict create]
@@ -124,6 +125,15 @@ proc reroute_changed {snapshot congestion_report} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "nets to reroute: [dict size $moved]"
+    if {$every_wire} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "unchanged nets unrouted as well: $destroyed"
+    }
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 

@@ -41,8 +41,12 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
     -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 
+# With only the changed nets unrouted, run 18's detailed route stopped in its
+# third round with DRT-1231 on a scan input whose net the change had not
+# touched (fanout.lane_history0[70]). The router therefore routes every net
+# again from the guides, which takes about an hour at 14 threads.
 legalise_changed $snapshot {}
-reroute_changed $snapshot $reports/post_route_congestion.rpt
+reroute_changed $snapshot $reports/post_route_congestion.rpt 1
 # ROUTE_ROUNDS can end the router sooner, as in droute.tcl.
 set route_rounds 30
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
