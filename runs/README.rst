@@ -165,6 +165,15 @@ once it is.
      - 188
      - 3,900 router violations after round 10; 233 deck markers on 101 windows
      - 26,853 routed
+   * - `18 <18_post_route.rst>`_
+     - 136985a [9]
+     - detailed route; post-route repair stopped (GRT-0703, DRT-1231)
+     - -240.8 on the route's extraction (flow)
+     - -27,971
+     - -16.0 ps (flow, with 15 ps port margin)
+     - 179
+     - 6,380 router violations after round 6
+     - not measured
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -194,3 +203,6 @@ straight from the detailed route (``make final_from_route``).
 [8] Run 17 took the RTL of acd6212 with the stage scripts of ff6e950
 (97e45b6), in a build folder of its own, at 3 threads up to global
 routing.
+
+[9] Run 18 rebuilt run 17's RTL and stage scripts on a new machine at 14
+threads, with the post-route stage of 21afcd5 and then b64d99e.

@@ -37,8 +37,8 @@ rounds, all in the band between the key macros and the banks.
 | Cells | about 50,000, ceiling 100,000 | 67,514 synthesized with the reset copies (run 17); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 17, acd6212; run 16, 1018014 |
 | Port skew at SS | <= 50 ps from the mean | 112.2 ps, 915 of 1,143 port registers over at SS, worst a lookup key read register at 551.5 ps against a mean of 439.3 ps (run 16: 159.1 ps) | run 17, acd6212 |
 | Clock slew at TT | <= 60 ps | met: 50.4 ps (run 16: 38.5 ps) | run 17, acd6212 |
-| Global route overflow | none | 188 with the per-unit reset copies (run 16: 175 with the spread placement; run 14: 287; run 10: 245; run 09: 4,129) | run 17, acd6212; run 16, ff6e950; run 14, 14599e8 |
-| Detailed route | no violation | 3,900 router violations after round 10 of run 17's detailed route (run 16: 5,250 after round 8); run 17's post-route incremental route counted 2,016,908 in its first round and was stopped | run 17, acd6212 |
+| Global route overflow | none | 179 on run 18's rebuild of run 17 at 14 threads (run 17: 188 at 3 threads; run 16: 175; run 14: 287; run 09: 4,129) | run 18, 136985a; run 17, acd6212 |
+| Detailed route | no violation | 6,380 router violations after round 6 of run 18's detailed route (run 17: 6,025 after round 6 and 3,900 after round 10); run 18's post-route route of the changed nets stopped in its third round with DRT-1231 | run 18, 136985a; run 17, acd6212 |
 
 ## What is closed and what is open
 
@@ -49,6 +49,7 @@ report, a review or a failing test, and is listed here with it.
 |---|---|---|
 | 4ea6a32 | a pattern read is captured one cycle later, two cycles after the lanes load the row, with an assertion that the row is unchanged in the cycle before its capture (a two-cycle path in `constraints/pme_func.sdc`) | sign-off's slack check: setup missed by 521.6 ps at SS on the 4:1 row select from the four lanes into the register block (run 06, `runs/06_first_gds.rst`) |
 | acd6212 | the core reset's second staging flop has one copy per unit (38 DFFHQNx1 cells instantiated in `pme_reset_sync`), each driving only its unit's registers | run 16's global route report: worst path -155.3 ps from the single staging flop `core_reset_sync.staged_n[1]` through seven buffers (878 ps) to `gen_queue[5].queue.write_pointer[5]` (`runs/16_spread_placement.rst`) |
+| 8f132e8 | the core register block takes no request and captures no table row while in reset, and its response error has no reset, so the error and data that the APB side can still finish on belong to one answer (R18) | bench run `core_reset`: a table read cut by a 0.2 ns rst_n pulse 26 ns into the access ended without PSLVERR and loaded TBL_DATA0 with 0, in every bank and for the displacement and key tables (6 failures before the fix, from the bench segment of 7778b06). Run 18's layout was built before this change |
 | 7029796 | hit FIFO read pointers derived from the second pointers, constant candidate mask bits tied at the queue head, register state machine kept in its written encoding | sign-off's `rtl` check found 380 registers whose next states it could not match to the RTL, because synthesis had merged, removed or recoded them (run 05, `runs/05_pin_access.rst`) |
 
 Closed: the RTL of every unit at full size passes all twelve bench runs, the
@@ -106,6 +107,13 @@ Open:
   Sign-off's drc, lvs and routing checks ran on run 14's GDS beside run 16
   (drc on 96 of 476 windows): all three open, with 624 shorts traced by
   lvs, as expected from an unfinished route.
+- Run 18 rebuilt run 17 (same RTL and stage scripts up to the detailed
+  route) on a new machine at 14 threads: global route overflow 179, WNS
+  -170.2 ps at the end of the global route stage (flow estimate), detailed
+  route 6,380 violations after six rounds in 3,282 s
+  (`runs/18_post_route.rst`). Its post-route stage is the first whose
+  repair ran on a clean extraction; its third attempt, which routes every
+  net again, was running when this was written.
 - Run 17 (per-unit reset copies, acd6212) was routed in ten rounds to
   3,900 violations and signed off whole on its final views straight from
   the detailed route: SIGNOFF FAIL, 22 checks pass; setup -243.3 ps at SS
@@ -135,28 +143,35 @@ Open:
   2.07%), the routed layouts with the SRAM grid halo of c3efab7, which gave
   the rail on the edge of the banks' keep-out its vias to M5 (run 10: VSS
   3.80%).
-- Clocks: clock slew at TT met on run 16 (38.5 ps; run 14: 85.7 ps on 13 pins),
-  after the tree's long leaves were split (from run 14). Port skew got
-  worse: 159.1 ps at SS, with 863 of 1,140 port registers more than 50 ps
-  from the mean (7 at TT, 4 at FF), because the pass-through ranks in the
-  edge columns are clocked about 55 ps after the mean at SS (run 14: 57.1 ps
-  on 1 register). Balancing the port registers against each other is the
-  next clock-tree change. Every scan chain starts
-  and ends on an ungated flop from run 16 (20 ends borrowed, 317 to 541
-  flops).
+- Clocks: clock slew at TT met on run 17 (50.4 ps) and run 16 (38.5 ps),
+  after the tree's long leaves were split (from run 14). Port skew is open:
+  112.2 ps at SS on run 17 and 159.1 ps on run 16, against 50 ps. On run
+  18's route the flow read the 1,143 port registers 49.2 ps after the mean
+  of all registers at SS (30.7 ps at FF), against 6.6 ps estimated after the
+  tree, with 556 of them over 50 ps and the worst 119.1 ps
+  (`runs/18_post_route.rst`). Nearly all hang on the tree's subtree of
+  ungated registers, behind a chain of six delay buffers at the root. From
+  074072f the clock tree stage shortens that chain until its estimate leaves
+  room for the 43 ps that routing added; on run 18's tree that removes two
+  buffers, which on the routed database brought the mean to +2.7 ps but left
+  the worst register 70.2 ps away, because the east pass-through rank is
+  clocked about 36 ps after the west one and each rank spreads over 40 to
+  50 ps. No route has been made with the change yet. Balancing the two
+  ranks' subtrees is the next clock-tree change. Every scan chain starts and
+  ends on an ungated flop from run 16 (20 ends borrowed, 317 to 541 flops).
 - Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
-  capacitance on extracted wires and reroutes only the changed nets, between
-  detailed routing and the final views. It has not completed on any layout.
-  On run 14's route it was stopped in the detailed route of the changed
-  nets. On run 16's route it read WNS -258.8 ps, TNS -78.4 ns, hold
-  -15.9 ps and 4,684 slew violations, and its repair_design stopped with
-  RSZ-3006 on a scan enable net whose loads, the pass-through flops, it had
-  set dont_touch; 9be089f drops that setting. A trial of the repair on the
-  same route then reached WNS -86.4 ps (TNS -0.40 ns), hold +5.4 ps and 553
-  slew violations in its own estimate, without legalisation or rerouting.
-  Since 1018014 the stage reads its SPEF for both scenes: read once, it had
-  reached only the slow one, and the fast hold read 1.7 ps worse than
-  sign-off's on run 14. The final views of runs 14 and 16 come straight
+  capacitance on extracted wires between detailed routing and the final
+  views. It has not completed on any layout. From 3305b2f the wires are
+  extracted in a session of their own: in the stage's own session the
+  extraction rewrote every routed wire and dropped the router's patches,
+  which is why run 17's incremental route counted 2,016,908 violations in
+  its first round. On run 18's route the repair reached -26.0 ps (24
+  endpoints) and hold +5.1 ps in its own estimate, from -240.8 ps and
+  -16.0 ps, and the route of the changed nets went from 62,298 violations
+  after its first round to 11,729 after the second, then stopped with
+  DRT-1231 on a scan input that the change had not touched. From b64d99e
+  the stage unroutes every signal net after the repair and routes it again
+  from the guides. The final views of runs 14, 16 and 17 come straight
   from the detailed route (`make final_from_route`).
 - Run 16's sign-off run was complete (every check, drc on 96 of the 476
   windows) and ended SIGNOFF FAIL: slack, clocks and record failed, and
@@ -178,18 +193,21 @@ Open:
   4,950 more instances in repair, against 2,464 allowed, before it was
   stopped in the incremental global route.
 - R12: back-to-back packets of one beat run at 57% of the full rate.
-- Mutant 108 (107 before acd6212 added lines) survives: a counter's clock
+- Mutant 109 (108 before 8f132e8 and 107 before acd6212 added lines) survives: a counter's clock
   gate forced open reloads the counter with its own value, so nothing at
   the ports changes, only power. Its equivalence proof ran out of time.
 - Reset copies: the `core_reset` run pulses rst_n for 0.2 ns in mid-traffic
   (since e59daa6), which catches a lookup, lane or queue copy of the core
-  reset held inactive. Held inactive only after the power-up reset, the
-  copies of the fan-out, the eight hashers, the four bank arbiters and the
-  watermark are caught by no bench run (a probe in a scratch build). By
-  reading, not proof, the fan-out, hasher and watermark state is refilled
-  from units that are in reset within the two reset edges, and the arbiters'
-  only reset state is the table-command pipeline, which matters only when a
-  reset cuts a pattern command in that bank; no bench run has such a cut.
+  reset held inactive. Since c2709d4 it also cuts table writes and reads in
+  every bank with such pulses and repeats two segments with a one-edge
+  reset in test mode, which catches the fan-out and hasher copies held
+  inactive after the power-up reset (probes in a scratch build, core_reset
+  run only). The bank arbiter copies and the watermark copy, held inactive
+  the same way, are still caught by no bench check (the watermark probe
+  fails only on an RTL assertion). By reading, not proof, neither has an
+  effect at the ports: a stray arbiter command pulse dies within three
+  edges and can only repeat a row write that the interface allows, and the
+  watermark outputs are recomputed from inputs that are already reset.
 
 ## Using the repository
 
