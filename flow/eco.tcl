@@ -124,8 +124,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 100 \
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -verbose
 
 # ---- legalisation and rerouting ---------------------------------------------
+# Every signal net is routed again from the guides, as in post_route.tcl:
+# with only the changed nets unrouted, run 18's detailed route stopped with
+# DRT-1231 on a pin that the change had not touched.
 legalise_changed $snapshot $replaced
-reroute_changed $snapshot $reports/eco_congestion.rpt
+reroute_changed $snapshot $reports/eco_congestion.rpt 1
 
 # ---- detailed route ---------------------------------------------------------
 # ECO_ROUTE_ROUNDS can shorten a trial run on a start that is not yet clean.
