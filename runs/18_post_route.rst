@@ -71,6 +71,24 @@ of them: the port registers' mean came to +2.7 ps (+1.9 ps at FF), but the
 worst register stayed 70.2 ps away, since the east rank is clocked about
 35 ps after the west one and each rank spreads over 40 to 50 ps.
 
+The routed register tree shows where the time goes. Its upper levels
+carry two to three times the load that the tree stage estimated (clock
+wires as M5), most of all on the branch to the east rank::
+
+    net driver                  estimate after the tree    route
+    clkbuf_0_clk_regs           14.2 fF   30.3 ps          27.0 fF   32.0 ps
+    clkbuf_1_1_0_clk_regs       7.7 fF    38.7 ps          24.2 fF   68.5 ps
+    clkbuf_2_2_0_clk_regs       9.3 fF    32.7 ps          10.4 fF   71.4 ps
+    clkbuf_1_0_0_clk_regs       12.1 fF   34.7 ps          19.0 fF   41.2 ps
+    clkbuf_2_0_0_clk_regs       10.4 fF   41.3 ps          11.7 fF   57.4 ps
+
+(loads and delays at SS to ``passthrough.out_data[100]`` in the east rank
+and ``passthrough.rank1_data[100]`` in the west rank). Routed on M4 to M7
+beside the busy M4 and M6 signal tracks, these trunks are longer and more
+coupled than the estimate. Estimating the clock wires closer to the route,
+or keeping the trunks on the nearly empty M7 (8.5% used after global
+routing), are the candidates for the next tree.
+
 The post-route stage made that removal first (43bfd9e). It stopped with
 ``[ERROR GRT-0703] No segment was found in the routing that connects to
 the pin position`` at the first incremental global route, on the net that
@@ -118,8 +136,73 @@ That scan input belongs to a net that the change had not touched. The
 stage now unroutes every signal net after the repair and keeps the guides,
 so the router routes the whole design again (b64d99e).
 
+The third attempt made the same repair and then routed all 83,319 signal
+nets again from their guides. It converged further than the first route
+and took 3,963 s in all::
+
+    round     0       1       2       3      4      5      6
+    route     74,288  30,589  30,961  11,951 8,482  7,067  6,380
+    reroute   71,118  21,069  19,101  4,276  2,487  1,897  1,683
+
+Wire length grew from 1,204,389 um to 1,252,248 um. Timing on the
+extraction of the new route was far worse than the repair's estimate::
+
+    WNS -909.03 ps at SS  gen_bank[0].lane.read_entry[0]
+    TNS -255.3 ns
+    hold +6.55 ps
+    slew violations 2,014, capacitance violations 224
+
+The worst path passes through ``wire24916``, an HB1xp67 that repair_design
+inserted, which now drives 79.6 fF with 1,939 ps of slew. The repair ran on
+the SPEF of the route, and every net that it created or changed had no
+parasitics (``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.``), so it judged new buffers and their wires as nearly free. The
+global route stage's repair had already used 811 HB1xp67 as wire buffers,
+on estimated wires.
+
 5 Sign-off
 ==========
 
+``signoff run signoff/pme.toml -j 14 --record`` ran whole (both modes) on
+the final views of the post-route stage in about 1,620 s. SIGNOFF FAIL: 22
+checks pass; slack and record fail; routing, drc, lvs, clocks and
+electrical are open. Record failed only because it names two pending rows
+that no longer fail (hold and record); the run wrote its 20 figures to
+``runs/signoff.csv``. Against run 17's views straight from the detailed
+route::
+
+    figure                  run 17                    run 18
+    setup func SS           -243.3 ps, 824 ep.        -909.0 ps, 1,531 ep.
+    setup func TT / FF      met / met                 -495.9 / -315.5 ps
+    setup shift SS          -97.8 ps, 163 ep.         -34.7 ps, 8 ep.
+    output setup            met                       -3.6 ps (scan_out[27])
+    hold FF / TT / SS       -8.3 / -2.0 ps / met      +5.4 / +12.5 / +20.2 ps
+    port skew SS / FF       112.2 / 73.8 ps           120.4 / 76.2 ps
+    clock slew TT           50.4 ps                   52.0 ps
+    slew pins over SS       4,138                     1,988
+    capacitance pins SS     3                         220
+    drc markers             233 (101 windows)         116 (101 windows)
+    lvs shorts              222 (one VDD to VSS)      99 (one VDD to VSS)
+    IR drop                 2.14%                     2.14%
+    power TT                121.0 mW                  121.2 mW
+    wire length             1.208e6 um                1.252e6 um
+
+The project's own checks on these views pass: scan flush (30 chains,
+15,964 flops), ``scripts/check_targets.tcl`` (utilization 52.0% at the
+start and 58.9% final, 272.05 x 170.10 um, no pin off its edge, SLVT 7.5%
+of 82,395 instances, 30 chains of 317 to 541 flops) and the four-state
+reset check.
+
+A scratch session that set a placement estimate before reading the SPEF,
+so that the repair's new nets would get parasitics, stopped at ``global_route
+-start_incremental`` with ``[ERROR EST-0104] inconsistent parasitics
+state``.
+
 6 Next
 ======
+
+Give the post-route repair parasitics for the nets it creates, or keep it
+from buffering long wires with HB1xp67, and judge it on a reroute before
+sign-off. Route the register tree's trunks so that the routed latency
+matches the estimate, and make a route with the balance of 074072f. The
+RTL of 8f132e8 (R18) needs a new run from synthesis.

@@ -167,13 +167,13 @@ once it is.
      - 26,853 routed
    * - `18 <18_post_route.rst>`_
      - 136985a [9]
-     - detailed route; post-route repair stopped (GRT-0703, DRT-1231)
-     - -240.8 on the route's extraction (flow)
-     - -27,971
-     - -16.0 ps (flow, with 15 ps port margin)
+     - GDS from the post-route stage, full sign-off
+     - -909.0 at sign-off (func, SS)
+     - -255,400
+     - +5.4 ps at FF
      - 179
-     - 6,380 router violations after round 6
-     - not measured
+     - 1,683 router violations after round 6 of the reroute; 116 deck markers on 101 windows
+     - 26,908 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.

@@ -10,35 +10,36 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 16](runs/16_final.png)
+![routed layout of run 18](runs/18_final.png)
 
-Routed layout of run 16: the four pattern banks along the north edge with
-the verify lanes in the channels their pins face, the key and displacement
-macros in the south band, the pass-through ranks in the edge columns. The
-detailed route is not clean: the router left 5,250 violations after nine
-rounds, all in the band between the key macros and the banks.
+Routed layout of run 18 after its post-route repair and reroute: the four
+pattern banks along the north edge with the verify lanes in the channels
+their pins face, the key and displacement macros in the south band, the
+pass-through ranks in the edge columns. The route is not clean: 1,683
+router violations after six rounds, most of them in the band between the
+key macros and the banks.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -243.3 ps at SS in func mode (824 endpoints, TNS -40.7 ns), worst the bank 3 lane match flags; final views straight from the detailed route, without the post-route repair, whose stage was stopped (run 16: -258.8 ps on the core reset) | run 17, acd6212 |
-| Hold at FF | met | sign-off -8.3 ps at FF on 15 endpoints in both modes, scan input into a pass-through rank (run 16: -15.9 ps on 6) | run 17, acd6212 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -909.0 ps at SS in func mode (1,531 endpoints, TNS -255.4 ns), through wire buffers that the post-route repair inserted without parasitics for their nets; run 17's views straight from the detailed route read -243.3 ps | run 18, 21afcd5 and b64d99e |
+| Hold at FF | met | met at sign-off: +5.4 ps at FF, +12.5 ps at TT, +20.2 ps at SS in both modes (run 17: -8.3 ps) | run 18, b64d99e |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 0b7180a |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 0b7180a |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 0b7180a |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 0b7180a |
-| Outline | 1.6:1, 52% start | 271.94 x 169.83 um (1.601:1), 52.0% at the start, 59.0% final (run 14: 58.1%) | run 16, 1018014 |
-| SLVT share of instances | <= 25% | 5.8% (4,744 of 81,966 instances, `scripts/check_targets.tcl`; run 14: 1.6%) | run 16, 1018014 |
-| Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, every chain starting and ending on an ungated flop | run 16, ff6e950 |
+| Outline | 1.6:1, 52% start | 272.05 x 170.10 um (1.599:1), 52.0% at the start, 58.9% final | run 18, b64d99e |
+| SLVT share of instances | <= 25% | 7.5% (6,140 of 82,395 instances, `scripts/check_targets.tcl`) | run 18, b64d99e |
+| Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, 15,964 of 15,964 scan flops chained; scan flush passes | run 18, b64d99e |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
-| Static IR drop | <= 3% per rail | met: VDD 1.98%, VSS 2.06% (run 14: 2.84% and 2.07%), 16 um bumps on a 50 um pitch per rail | run 16, 1018014 |
-| DRC | clean | 233 deck markers in 8 rule groups on 101 windows of run 17's GDS, from a detailed route left with 3,900 violations after round 10 (run 16: 377 on 96); sign-off's routing check 3,832 router violations and 1,000 or more shorts (run 16: 5,158 and 1,456), lvs 222 shorts, one VDD to VSS (run 16: 338) | run 17, acd6212 |
+| Static IR drop | <= 3% per rail | met: 2.14% worst rail (run 16: VDD 1.98%, VSS 2.06%), 16 um bumps on a 50 um pitch per rail | run 18, b64d99e |
+| DRC | clean | 116 deck markers in 10 rule groups on 101 windows of run 18's GDS (run 17: 233), sign-off's routing check 29 of 33 rule items failing, lvs 99 shorts, one VDD to VSS (run 17: 222) | run 18, b64d99e |
 | Cells | about 50,000, ceiling 100,000 | 67,514 synthesized with the reset copies (run 17); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 17, acd6212; run 16, 1018014 |
-| Port skew at SS | <= 50 ps from the mean | 112.2 ps, 915 of 1,143 port registers over at SS, worst a lookup key read register at 551.5 ps against a mean of 439.3 ps (run 16: 159.1 ps) | run 17, acd6212 |
-| Clock slew at TT | <= 60 ps | met: 50.4 ps (run 16: 38.5 ps) | run 17, acd6212 |
+| Port skew at SS | <= 50 ps from the mean | 120.4 ps, 556 of 1,143 port registers over at SS (76.2 ps at FF), worst a bank 2 lane register at 568.6 ps against a mean of 448.2 ps (run 17: 112.2 ps) | run 18, b64d99e |
+| Clock slew at TT | <= 60 ps | met: 52.0 ps (run 17: 50.4 ps) | run 18, b64d99e |
 | Global route overflow | none | 179 on run 18's rebuild of run 17 at 14 threads (run 17: 188 at 3 threads; run 16: 175; run 14: 287; run 09: 4,129) | run 18, 136985a; run 17, acd6212 |
-| Detailed route | no violation | 6,380 router violations after round 6 of run 18's detailed route (run 17: 6,025 after round 6 and 3,900 after round 10); run 18's post-route route of the changed nets stopped in its third round with DRT-1231 | run 18, 136985a; run 17, acd6212 |
+| Detailed route | no violation | 1,683 router violations after round 6 of run 18's post-route reroute of every net (its first route: 6,380 after round 6; run 17: 3,900 after round 10) | run 18, b64d99e |
 
 ## What is closed and what is open
 
@@ -111,9 +112,17 @@ Open:
   route) on a new machine at 14 threads: global route overflow 179, WNS
   -170.2 ps at the end of the global route stage (flow estimate), detailed
   route 6,380 violations after six rounds in 3,282 s
-  (`runs/18_post_route.rst`). Its post-route stage is the first whose
-  repair ran on a clean extraction; its third attempt, which routes every
-  net again, was running when this was written.
+  (`runs/18_post_route.rst`). Its post-route stage completed on its third attempt, which
+  routes every net again: 1,683 router violations after six rounds, but
+  sign-off setup -909.0 ps at SS, because the repair inserted buffers on
+  nets it had no parasitics for (EST-0027) and could not see their routed
+  wires. Sign-off on its final views: SIGNOFF FAIL, 22 checks pass, hold
+  met at every corner, output setup -3.6 ps on one scan output, shift
+  setup -34.7 ps, drc 116 markers, lvs 99 shorts, port skew 120.4 ps, IR
+  2.14%, power 121.2 mW. Scan flush, `scripts/check_targets.tcl` and the
+  reset check pass on them. Setting a placement estimate before the SPEF
+  is read stopped `global_route -start_incremental` with EST-0104 in a
+  scratch session, so the fix for the repair's blind nets is still open.
 - Run 17 (per-unit reset copies, acd6212) was routed in ten rounds to
   3,900 violations and signed off whole on its final views straight from
   the detailed route: SIGNOFF FAIL, 22 checks pass; setup -243.3 ps at SS
@@ -161,7 +170,7 @@ Open:
   ends on an ungated flop from run 16 (20 ends borrowed, 317 to 541 flops).
 - Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
   capacitance on extracted wires between detailed routing and the final
-  views. It has not completed on any layout. From 3305b2f the wires are
+  views. It completed for the first time on run 18. From 3305b2f the wires are
   extracted in a session of their own: in the stage's own session the
   extraction rewrote every routed wire and dropped the router's patches,
   which is why run 17's incremental route counted 2,016,908 violations in
