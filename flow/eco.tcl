@@ -23,7 +23,7 @@ if {[llength $banned] == 0} {
 proc constrain_eco {} {
     global kit banned
     constrain_design
-    source
+    source $kit/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use [get_lib_cells -quiet $banned]
 }
@@ -53,6 +53,10 @@ report_repair_timing eco_start
 remove_fillers
 global_route -start_incremental
 
+# New and changed nets are estimated from their placement, the rest keep the
+# extraction, as in post_route.tcl.
+estimate_parasitics -placement
+read_spef_scenes $build/eco_start.spef
 set snapshot [layout_snapshot]
 
 # XOR2, XNOR2 and INV have a full-strength twin of the same footprint
@@ -118,9 +122,16 @@ puts "banned instances replaced: [dict size $replaced] ($swapped resized, $split
 # to keep the ECO inside its change budget.
 report_repair_timing eco_replaced
 
+# Weak cells are held back from the electrical and setup repair, as in
+# post_route.tcl.
+set weak_cells {HB* BUFx2_* *xp33*}
+set_dont_use $weak_cells
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 100 \
     -max_buffer_percent 1 -skip_buffer_removal -verbose
+unset_dont_use $weak_cells
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells -quiet $banned]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -verbose
 
 # ---- legalisation and rerouting ---------------------------------------------

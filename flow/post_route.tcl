@@ -28,6 +28,17 @@ report_repair_timing post_route_start
 # buffer. Only changed cells are legalised, so the ranks stay in place.
 remove_fillers
 global_route -start_incremental
+
+# The nets that repair makes have no extracted wires. In run 18 repair_design
+# therefore judged its new nets as wire loads (EST-0027) and left HB1xp67
+# delay cells driving up to 79.6 fF, and sign-off read setup at -909.0 ps
+# with 1,988 slew misses. The placement estimate is set first and the
+# extraction read over it, so that every net that repair makes or changes is
+# estimated from its placement and the rest keep their extracted wires. On
+# run 18's route this left no EST-0027, and repair_design took the slew
+# misses from 4,330 pins to 159 (trial with the same settings).
+estimate_parasitics -placement
+read_spef_scenes $build/post_route_start.spef
 set snapshot [layout_snapshot]
 
 # The port registers' latency against all registers', before and after
@@ -36,9 +47,16 @@ set snapshot [layout_snapshot]
 # balance is made after the clock tree instead.
 port_register_offset clk [clock_port_registers clk]
 
+# Delay cells, BUFx2 and the xp33 gates are held back from the electrical
+# and setup repair, so that no weak cell drives a new wire, and freed again
+# for hold repair.
+set weak_cells {HB* BUFx2_* *xp33*}
+set_dont_use $weak_cells
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
     -skip_buffer_removal -verbose
+unset_dont_use $weak_cells
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 
 # With only the changed nets unrouted, run 18's detailed route stopped in its
@@ -47,8 +65,11 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 # again from the guides, which takes about an hour at 14 threads.
 legalise_changed $snapshot {}
 reroute_changed $snapshot $reports/post_route_congestion.rpt 1
-# ROUTE_ROUNDS can end the router sooner, as in droute.tcl.
-set route_rounds 30
+# The route ends after seven rounds (0 to 6): in run 18 they left 1,683
+# violations, 1,349 of them in the two bins that droute.tcl names, and the
+# last three rounds took off 2,593 in about 15 minutes. ROUTE_ROUNDS sets
+# another count.
+set route_rounds 6
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
 
