@@ -174,6 +174,15 @@ once it is.
      - 179
      - 1,683 router violations after round 6 of the reroute; 116 deck markers on 101 windows
      - 26,908 routed
+   * - `19 <19_tree_balance.rst>`_
+     - 2617017 [10]
+     - GDS from the post-route stage, full sign-off
+     - -471.7 at sign-off (func, SS)
+     - -29,950
+     - +5.7 ps at FF
+     - 170
+     - 799 router violations after round 6 of the reroute; 72 deck markers on 96 windows
+     - 26,901 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -206,3 +215,6 @@ routing.
 
 [9] Run 18 rebuilt run 17's RTL and stage scripts on a new machine at 14
 threads, with the post-route stage of 21afcd5 and then b64d99e.
+
+[10] Run 19 took the RTL of 8f132e8 and the stage scripts of 2617017,
+built from synthesis at 14 threads.

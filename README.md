@@ -10,36 +10,41 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 18](runs/18_final.png)
+![routed layout of run 19](runs/19_final.png)
 
-Routed layout of run 18 after its post-route repair and reroute: the four
+Routed layout of run 19 after its post-route repair and reroute: the four
 pattern banks along the north edge with the verify lanes in the channels
 their pins face, the key and displacement macros in the south band, the
-pass-through ranks in the edge columns. The route is not clean: 1,683
-router violations after six rounds, most of them in the band between the
-key macros and the banks.
+pass-through ranks in the edge columns. The route is not clean: 799
+router violations after seven rounds, most of them at the top of the
+lookup channel of groups 2 and 3 and west of the group 3 offset 1
+displacement macro.
+
+The design is not signed off: run 19's sign-off run ends SIGNOFF FAIL with
+22 checks passing, setup missed by 471.7 ps at SS, and routing, drc, lvs,
+port skew and slew open (`runs/19_tree_balance.rst`, `signoff/pending`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | sign-off WNS -909.0 ps at SS in func mode (1,531 endpoints, TNS -255.4 ns), through wire buffers that the post-route repair inserted without parasitics for their nets; run 17's views straight from the detailed route read -243.3 ps | run 18, 21afcd5 and b64d99e |
-| Hold at FF | met | met at sign-off: +5.4 ps at FF, +12.5 ps at TT, +20.2 ps at SS in both modes (run 17: -8.3 ps) | run 18, b64d99e |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -471.7 ps at SS in func mode (397 endpoints, TNS -29.95 ns), -196.4 ps at TT, -50.8 ps at FF; shift mode -124.7 ps at SS on 3 endpoints. The post-route reroute lengthened the nets that the repair had changed (run 18: -909.0 ps) | run 19, 2617017 |
+| Hold at FF | met | met at sign-off: +5.7 ps at FF, +12.9 ps at TT, +17.5 ps at SS in both modes | run 19, 2617017 |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 0b7180a |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 0b7180a |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 0b7180a |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 0b7180a |
-| Outline | 1.6:1, 52% start | 272.05 x 170.10 um (1.599:1), 52.0% at the start, 58.9% final | run 18, b64d99e |
-| SLVT share of instances | <= 25% | 7.5% (6,140 of 82,395 instances, `scripts/check_targets.tcl`) | run 18, b64d99e |
-| Scan chains | <= 600 flops each | 30 chains, 317 to 541 flops, 15,964 of 15,964 scan flops chained; scan flush passes | run 18, b64d99e |
+| Outline | 1.6:1, 52% start | 271.78 x 169.83 um (1.600:1), 52.0% at the start, 59.1% final | run 19, 2617017 |
+| SLVT share of instances | <= 25% | 6.0% (4,848 of 80,791 instances, `scripts/check_targets.tcl`) | run 19, 2617017 |
+| Scan chains | <= 600 flops each | 30 chains, 317 to 542 flops, 15,964 of 15,964 scan flops chained; scan flush passes | run 19, 2617017 |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 06, 222ec3d |
-| Static IR drop | <= 3% per rail | met: 2.14% worst rail (run 16: VDD 1.98%, VSS 2.06%), 16 um bumps on a 50 um pitch per rail | run 18, b64d99e |
-| DRC | clean | 116 deck markers in 10 rule groups on 101 windows of run 18's GDS (run 17: 233), sign-off's routing check 29 of 33 rule items failing, lvs 99 shorts, one VDD to VSS (run 17: 222) | run 18, b64d99e |
-| Cells | about 50,000, ceiling 100,000 | 67,514 synthesized with the reset copies (run 17); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 17, acd6212; run 16, 1018014 |
-| Port skew at SS | <= 50 ps from the mean | 120.4 ps, 556 of 1,143 port registers over at SS (76.2 ps at FF), worst a bank 2 lane register at 568.6 ps against a mean of 448.2 ps (run 17: 112.2 ps) | run 18, b64d99e |
-| Clock slew at TT | <= 60 ps | met: 52.0 ps (run 17: 50.4 ps) | run 18, b64d99e |
-| Global route overflow | none | 179 on run 18's rebuild of run 17 at 14 threads (run 17: 188 at 3 threads; run 16: 175; run 14: 287; run 09: 4,129) | run 18, 136985a; run 17, acd6212 |
-| Detailed route | no violation | 1,683 router violations after round 6 of run 18's post-route reroute of every net (its first route: 6,380 after round 6; run 17: 3,900 after round 10) | run 18, b64d99e |
+| Static IR drop | <= 3% per rail | met: 2.04% worst rail (run 18: 2.14%), 16 um bumps on a 50 um pitch per rail | run 19, 2617017 |
+| DRC | clean | open: 72 deck markers in 8 rule groups on 96 of 476 windows of run 19's GDS (run 18: 116), sign-off's routing check 25 of 29 rule items failing (774 violations), lvs 93 shorts, none VDD to VSS (run 18: 99) | run 19, 2617017 |
+| Cells | about 50,000, ceiling 100,000 | 66,440 synthesized from the RTL of 8f132e8 (sign-off's count 66,420); 67,280 for run 16, whose routed netlist has 62,888 logic cells by sign-off's count (buffers and ties aside) | run 19, 2617017; run 16, 1018014 |
+| Port skew at SS | <= 50 ps from the mean | missed: 73.9 ps, 10 of 1,145 port registers over at SS (51.0 ps and 5 at TT, met at FF), worst `ingress.data0[5]` at 514.3 ps against a mean of 440.5 ps (run 18: 120.4 ps, 556 over) | run 19, 2617017 |
+| Clock slew at TT | <= 60 ps | met: 34.6 ps (run 18: 52.0 ps) | run 19, 2617017 |
+| Global route overflow | none | 170 (M6 78, M4 55, M2 27; run 18: 179; run 14: 287; run 09: 4,129) | run 19, 2617017 |
+| Detailed route | no violation | open: 799 router violations after round 6 of run 19's post-route reroute of every net (its first route: 7,542 after round 4; run 18: 1,683 after the reroute) | run 19, 2617017 |
 
 ## What is closed and what is open
 
@@ -50,7 +55,7 @@ report, a review or a failing test, and is listed here with it.
 |---|---|---|
 | 4ea6a32 | a pattern read is captured one cycle later, two cycles after the lanes load the row, with an assertion that the row is unchanged in the cycle before its capture (a two-cycle path in `constraints/pme_func.sdc`) | sign-off's slack check: setup missed by 521.6 ps at SS on the 4:1 row select from the four lanes into the register block (run 06, `runs/06_first_gds.rst`) |
 | acd6212 | the core reset's second staging flop has one copy per unit (38 DFFHQNx1 cells instantiated in `pme_reset_sync`), each driving only its unit's registers | run 16's global route report: worst path -155.3 ps from the single staging flop `core_reset_sync.staged_n[1]` through seven buffers (878 ps) to `gen_queue[5].queue.write_pointer[5]` (`runs/16_spread_placement.rst`) |
-| 8f132e8 | the core register block takes no request and captures no table row while in reset, and its response error has no reset, so the error and data that the APB side can still finish on belong to one answer (R18) | bench run `core_reset`: a table read cut by a 0.2 ns rst_n pulse 26 ns into the access ended without PSLVERR and loaded TBL_DATA0 with 0, in every bank and for the displacement and key tables (6 failures before the fix, from the bench segment of 7778b06). Run 18's layout was built before this change |
+| 8f132e8 | the core register block takes no request and captures no table row while in reset, and its response error has no reset, so the error and data that the APB side can still finish on belong to one answer (R18) | bench run `core_reset`: a table read cut by a 0.2 ns rst_n pulse 26 ns into the access ended without PSLVERR and loaded TBL_DATA0 with 0, in every bank and for the displacement and key tables (6 failures before the fix, from the bench segment of 7778b06). Run 19 is the first layout with this change |
 | 7029796 | hit FIFO read pointers derived from the second pointers, constant candidate mask bits tied at the queue head, register state machine kept in its written encoding | sign-off's `rtl` check found 380 registers whose next states it could not match to the RTL, because synthesis had merged, removed or recoded them (run 05, `runs/05_pin_access.rst`) |
 
 Closed: the RTL of every unit at full size passes all twelve bench runs, the
@@ -68,7 +73,9 @@ again, and so do hold in both modes, setup in shift mode, output setup and
 capacitance. On run 16's final views the scan flush passes (30 chains,
 15,927 flops), `scripts/check_targets.tcl` passes (utilization, outline,
 pin edges, SLVT share, 30 chains of 317 to 541 flops with all 15,927 scan
-flops chained), and so does the four-state reset check on its netlist.
+flops chained), and so does the four-state reset check on its netlist. On
+run 19's final views the scan flush (30 chains, 15,964 flops),
+`scripts/check_targets.tcl` and the reset check pass again.
 
 Open:
 
@@ -108,6 +115,28 @@ Open:
   Sign-off's drc, lvs and routing checks ran on run 14's GDS beside run 16
   (drc on 96 of 476 windows): all three open, with 624 shorts traced by
   lvs, as expected from an unfinished route.
+- Run 19 (`runs/19_tree_balance.rst`) is the first layout of the RTL of
+  8f132e8, with the tree balance of 074072f and the post-route repair of
+  2617017, built from synthesis at 14 threads. Global route overflow 170,
+  WNS -63.8 ps and hold +8.5 ps at the end of the global route stage (flow
+  estimate; run 18: -170.2 ps and -4.2 ps), 7,542 router violations after
+  round 4. The post-route repair now estimates the nets it makes from their
+  placement under the extraction, and in its own estimate took WNS from
+  -323.1 ps to +10.6 ps and hold to +5.1 ps. The reroute of every net then
+  left 799 violations after round 6, but its incremental global route sent
+  the changed nets on detours (the net of `wire16769` from 97 to 278 um,
+  73 nets longer by over 20 um), and sign-off read setup -471.7 ps at SS
+  (397 endpoints), -196.4 ps at TT and -50.8 ps at FF. A trial at global
+  route repeats the detours in about 20 minutes, so the fix can be judged
+  there. Sign-off on its final views: SIGNOFF FAIL, 22 checks pass; hold met
+  at every corner, output setup met, shift setup -124.7 ps on 3 endpoints,
+  port skew 73.9 ps (10 of 1,145 over), clock slew 34.6 ps, slew 1,492 pins,
+  capacitance 3 pins, drc 72 markers, lvs 93 shorts, routing 25 of 29 rule
+  items failing, IR 2.04%, power 120.7 mW. Two 20 um squares hold most of
+  the router's violations in both of its routes: the top of the lookup
+  channel of groups 2 and 3, where the candidate queue entries are packed
+  at 85 to 100% cell density, and the merge's age matrix west of the group
+  3 offset 1 displacement macro, at about 53%.
 - Run 18 rebuilt run 17 (same RTL and stage scripts up to the detailed
   route) on a new machine at 14 threads: global route overflow 179, WNS
   -170.2 ps at the end of the global route stage (flow estimate), detailed
@@ -122,7 +151,7 @@ Open:
   2.14%, power 121.2 mW. Scan flush, `scripts/check_targets.tcl` and the
   reset check pass on them. Setting a placement estimate before the SPEF
   is read stopped `global_route -start_incremental` with EST-0104 in a
-  scratch session, so the fix for the repair's blind nets is still open.
+  scratch session; set after it, as from 2617017, it serves (run 19).
 - Run 17 (per-unit reset copies, acd6212) was routed in ten rounds to
   3,900 violations and signed off whole on its final views straight from
   the detailed route: SIGNOFF FAIL, 22 checks pass; setup -243.3 ps at SS
@@ -165,8 +194,10 @@ Open:
   buffers, which on the routed database brought the mean to +2.7 ps but left
   the worst register 70.2 ps away, because the east pass-through rank is
   clocked about 36 ps after the west one and each rank spreads over 40 to
-  50 ps. No route has been made with the change yet. Balancing the two
-  ranks' subtrees is the next clock-tree change. Every scan chain starts and
+  50 ps. On run 19 the change removed three of seven buffers; sign-off read
+  port skew 73.9 ps at SS with 10 of 1,145 port registers over (the
+  ingress data registers and two reset copies), 51.0 ps at TT and met at
+  FF, and both pass-through ranks lie within 37.6 ps of the mean. Every scan chain starts and
   ends on an ungated flop from run 16 (20 ends borrowed, 317 to 541 flops).
 - Post-route repair: `flow/post_route.tcl` repairs setup, hold, slew and
   capacitance on extracted wires between detailed routing and the final
@@ -174,7 +205,11 @@ Open:
   extracted in a session of their own: in the stage's own session the
   extraction rewrote every routed wire and dropped the router's patches,
   which is why run 17's incremental route counted 2,016,908 violations in
-  its first round. On run 18's route the repair reached -26.0 ps (24
+  its first round. From 2617017 the repair estimates the nets that it makes
+  or changes from their placement, under the extraction, and keeps delay
+  cells, BUFx2 and xp33 gates out of electrical and setup repair; run 18's
+  repair had judged its new nets as wire loads (EST-0027). Its reroute is
+  still open: the incremental global route lengthens changed nets (run 19). On run 18's route the repair reached -26.0 ps (24
   endpoints) and hold +5.1 ps in its own estimate, from -240.8 ps and
   -16.0 ps, and the route of the changed nets went from 62,298 violations
   after its first round to 11,729 after the second, then stopped with
@@ -200,7 +235,11 @@ Open:
   layout is clean enough to start from. On run 06's
   routed database it replaced 12,488 banned cells and then changed about
   4,950 more instances in repair, against 2,464 allowed, before it was
-  stopped in the incremental global route.
+  stopped in the incremental global route. From 3305b2f to 2617017 its
+  constraint procedure held a bare `source` in place of the updated
+  `setRC.tcl`, so the stage would have stopped there; it takes the same
+  repair estimates as the post-route stage from 2617017, and has not been
+  run since.
 - R12: back-to-back packets of one beat run at 57% of the full rate.
 - Mutant 109 (108 before 8f132e8 and 107 before acd6212 added lines) survives: a counter's clock
   gate forced open reloads the counter with its own value, so nothing at
