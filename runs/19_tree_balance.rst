@@ -107,9 +107,19 @@ the global route stage's guides, and 104 nets had guides longer by more
 than 50 um. The detours therefore come from the incremental global route
 of the changed nets (``global_route -end_incremental -allow_congestion``),
 before the detailed router. Estimated on those global routes, that
-session read WNS -199.4 ps and hold -42.3 ps. The next change is to keep
-those nets on their old guides or to bound their detours, judged on this
-trial before any reroute.
+session read WNS -199.4 ps and hold -42.3 ps.
+
+A second scratch session made the same repair and then, in place of the
+incremental global route, unrouted every net and ran a full global route
+with the global route stage's layer adjustments (10 congestion rounds):
+overflow 201, and on its estimate WNS -69.0 ps (TNS -2.79 ns), hold
+-9.3 ps and 388 slew pins. The net of ``wire16769`` then had guides 0.83
+times as long as in the global route stage. Detours were spread over more
+nets (757 with guides longer by more than 50 um) but none as long as in
+the incremental route. Neither session went on to a detailed route. The
+next change is judged on these trials: a full global route after the
+repair, or a detailed route of the changed nets alone on their old
+neighbours' wires, which needs a cure for DRT-1231 (run 18).
 
 5 Sign-off on the post-route views
 ==================================

@@ -127,8 +127,10 @@ Open:
   the changed nets on detours (the net of `wire16769` from 97 to 278 um,
   73 nets longer by over 20 um), and sign-off read setup -471.7 ps at SS
   (397 endpoints), -196.4 ps at TT and -50.8 ps at FF. A trial at global
-  route repeats the detours in about 20 minutes, so the fix can be judged
-  there. Sign-off on its final views: SIGNOFF FAIL, 22 checks pass; hold met
+  route repeats the detours in about 20 minutes; a full global route after
+  the repair, in place of the incremental one, read -69.0 ps and hold
+  -9.3 ps on its own estimate against -199.4 ps and -42.3 ps (neither trial
+  routed in detail). Sign-off on its final views: SIGNOFF FAIL, 22 checks pass; hold met
   at every corner, output setup met, shift setup -124.7 ps on 3 endpoints,
   port skew 73.9 ps (10 of 1,145 over), clock slew 34.6 ps, slew 1,492 pins,
   capacitance 3 pins, drc 72 markers, lvs 93 shorts, routing 25 of 29 rule
