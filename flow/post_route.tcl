@@ -27,7 +27,6 @@ report_repair_timing post_route_start
 # RSZ-3006 on the scan enable net of the out_data flops, which it could not
 # buffer. Only changed cells are legalised, so the ranks stay in place.
 remove_fillers
-global_route -start_incremental
 
 # The nets that repair makes have no extracted wires. In run 18 repair_design
 # therefore judged its new nets as wire loads (EST-0027) and left HB1xp67
@@ -62,9 +61,11 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 # With only the changed nets unrouted, run 18's detailed route stopped in its
 # third round with DRT-1231 on a scan input whose net the change had not
 # touched (fanout.lane_history0[70]). The router therefore routes every net
-# again from the guides, which takes about an hour at 14 threads.
+# again from the guides, which takes about an hour at 14 threads. The changed
+# nets get theirs from a full global route, the others keep the route's
+# (incremental.tcl, reroute_fresh_changed).
 legalise_changed $snapshot {}
-reroute_changed $snapshot $reports/post_route_congestion.rpt 1
+reroute_fresh_changed $snapshot $reports/post_route_congestion.rpt
 # The route ends after seven rounds (0 to 6): in run 18 they left 1,683
 # violations, 1,349 of them in the two bins that droute.tcl names, and the
 # last three rounds took off 2,593 in about 15 minutes. ROUTE_ROUNDS sets
