@@ -51,6 +51,7 @@ report_repair_timing eco_start
 
 # ---- banned cells -----------------------------------------------------------
 remove_fillers
+global_route -start_incremental
 
 # New and changed nets are estimated from their placement, the rest keep the
 # extraction, as in post_route.tcl.
@@ -136,10 +137,9 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -v
 # ---- legalisation and rerouting ---------------------------------------------
 # Every signal net is routed again, as in post_route.tcl: with only the
 # changed nets unrouted, run 18's detailed route stopped with DRT-1231 on a
-# pin that the change had not touched. The changed nets get guides from a
-# full global route and the others keep theirs (incremental.tcl).
+# pin that the change had not touched.
 legalise_changed $snapshot $replaced
-reroute_fresh_changed $snapshot $reports/eco_congestion.rpt
+reroute_changed $reports/eco_congestion.rpt
 
 # ---- detailed route ---------------------------------------------------------
 # ECO_ROUTE_ROUNDS can shorten a trial run on a start that is not yet clean.

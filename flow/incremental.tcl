@@ -98,141 +98,28 @@ proc legalise_changed {snapshot free} {
     check_placement -verbose
 }
 
-# ---- rerouting --------------------------------------------------------------
-# Nets whose pins changed or moved lose their wires, so the detailed router
-# routes them again from the new guides and keeps every other net. With
-# every_wire set, all signal nets lose their wires and keep their guides.
-proc reroute_changed {snapshot congestion_report {every_wire 0}} {
-    lassign $snapshot places terms
+# ---- rerouting ---------------------------------------------------------------
+# The incremental global route counts every detailed wire as used tracks, and
+# it releases a changed net's tracks only when it destroys that net's wire
+# itself. Run 19 destroyed the changed nets' wires before ending the
+# incremental route, so their old tracks stayed counted beside their new
+# paths. In the dense bins the changed nets then went round (wire16769 from
+# 97 to 278 um), and sign-off read setup at -471.7 ps against +10.6 ps
+# estimated after the repair. Run 20 gave the changed nets guides from a full
+# global route and every other net its old guides back: the detailed route
+# then left 9,887 violations after round 6, against 799. Here the global
+# route destroys the changed nets' wires, and every other signal net loses
+# its wire afterwards and keeps its guides.
+proc reroute_changed {congestion_report} {
     set block [ord::get_db_block]
-    set moved [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]} {
-            dict set moved $name $net
-        }
-    }
-    foreach net [dict values $moved] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "nets to reroute: [dict size $moved]"
-    if {$every_wire} {
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-        puts "unchanged nets unrouted as well: $destroyed"
-    }
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-}
-
-# ---- rerouting with fresh guides for the changed nets -----------------------
-# Run 19's post-route stage gave the changed nets their guides by the
-# incremental global route, which counts every detailed wire of the route as
-# a blockage. In the dense bins the nets that repair had made or cut found
-# little room and went round: wire16769's guides grew 2.3 times, the net from
-# 97 to 278 um, and sign-off read setup at -471.7 ps, against +10.6 ps
-# estimated after the repair. A full global route after the repair kept that
-# net at 0.83 times its length and estimated -69.0 ps (trial t4), but its
-# detailed route, with new guides for every net, left 5,573 violations after
-# round 6, against 799 with the old ones. Here the full global route gives
-# guides to every net, and the nets that the change left alone get their
-# guides from the route back, so that only the changed nets take new paths.
-# The layer adjustments are route.tcl's, so that the global route sees the
-# capacity that the route was made with.
-proc route_layer_adjustments {} {
-    foreach {layer adjustment} {M2 0.15 M3 0.35 M4 0.05 M5 0.25 M6 0.05 M7 0.25} {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
-
-proc changed_nets {snapshot} {
-    lassign $snapshot places terms
-    set block [ord::get_db_block]
-    set moved [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]} {
-            dict set moved $name $net
-        }
-    }
-    return $moved
-}
-
-proc reroute_fresh_changed {snapshot congestion_report} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set moved [changed_nets $snapshot]
-    # Guides of the unchanged nets, as layer, via layer, box and flags.
-    set kept [dict create]
-    set kept_guides 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $moved [$net getName]]} continue
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set via [$guide getViaLayer]
-            lappend guides [list [[$guide getLayer] getName] \
-                [expr {$via eq "NULL" ? "" : [$via getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-        }
-        if {[llength $guides] > 0} {
-            dict set kept [$net getName] $guides
-            incr kept_guides [llength $guides]
-        }
-    }
-    puts "nets with new guides: [dict size $moved]; nets keeping their guides: [dict size $kept] ($kept_guides guides)"
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
-    puts "signal nets unrouted: $destroyed"
-    route_layer_adjustments
-    global_route -allow_congestion -congestion_iterations 10 \
-        -congestion_report_file $congestion_report -verbose
-    set restored 0
-    dict for {name guides} $kept {
-        set net [$block findNet $name]
-        $net clearGuides
-        # getGuides lists the newest first, so the guides are made again in
-        # reverse to keep their order.
-        foreach guide [lreverse $guides] {
-            lassign $guide layer via x0 y0 x1 y1 congested to_term jumper
-            set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-            set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-                [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-            $new setIsConnectedToTerm $to_term
-            $new setIsJumper $jumper
-            incr restored
-        }
-    }
-    if {$restored != $kept_guides} {
-        utl::error FLW 81 "restored $restored of $kept_guides guides"
-    }
-    puts "guides restored: $restored"
+    puts "unchanged nets unrouted after the global route: $destroyed"
 }
 
 proc route_and_fill {rounds label} {

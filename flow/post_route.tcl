@@ -27,6 +27,7 @@ report_repair_timing post_route_start
 # RSZ-3006 on the scan enable net of the out_data flops, which it could not
 # buffer. Only changed cells are legalised, so the ranks stay in place.
 remove_fillers
+global_route -start_incremental
 
 # The nets that repair makes have no extracted wires. In run 18 repair_design
 # therefore judged its new nets as wire loads (EST-0027) and left HB1xp67
@@ -44,7 +45,41 @@ set snapshot [layout_snapshot]
 # repair. Removing delay buffers from the register tree's root chain here
 # stopped global routing with GRT-0703 on the merged net (run 18), so the
 # balance is made after the clock tree instead.
-port_register_offset clk [clock_port_registers clk]
+set port_registers [clock_port_registers clk]
+port_register_offset clk $port_registers
+
+# ---- late port registers ----------------------------------------------------
+# cts.tcl splits long clock leaves behind one more buffer, so their sinks
+# come about 30 ps after those of the leaves beside them. In run 19 this put
+# the ingress.data0 and ingress.last0 registers 73.9 ps after the mean of all
+# registers (limit 50 ps), and two core reset copies 64.3 ps after it. For a
+# port register more than 40 ps late, the clock pin just below the nearest
+# split buffer on its path from the root (its own, a buffer's or a clock
+# gate's) is moved to the net that feeds that buffer, and the nets are routed
+# again.
+set latencies [register_latencies clk slow]
+set latency_mean [mean [dict values $latencies]]
+set moves [dict create]
+foreach name $port_registers {
+    if {[dict get $latencies $name] - $latency_mean <= 40.0} continue
+    set pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+    while {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match clock_split_* [$driver getName]]} {
+            dict set moves [[$pin getInst] getName] [list $pin [[$driver findITerm A] getNet]]
+            break
+        }
+        set pin [$driver findITerm A]
+        if {$pin eq "NULL"} { set pin [$driver findITerm CLK] }
+    }
+}
+dict for {name move} $moves {
+    lassign $move pin upstream
+    $pin disconnect
+    $pin connect $upstream
+    puts "clock pin of $name moved to [$upstream getName]"
+}
+port_register_offset clk $port_registers
 
 # Delay cells, BUFx2 and the xp33 gates are held back from the electrical
 # and setup repair, so that no weak cell drives a new wire, and freed again
@@ -61,16 +96,13 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 # With only the changed nets unrouted, run 18's detailed route stopped in its
 # third round with DRT-1231 on a scan input whose net the change had not
 # touched (fanout.lane_history0[70]). The router therefore routes every net
-# again from the guides, which takes about an hour at 14 threads. The changed
-# nets get theirs from a full global route, the others keep the route's
-# (incremental.tcl, reroute_fresh_changed).
+# again from the guides, which takes about an hour at 14 threads.
 legalise_changed $snapshot {}
-reroute_fresh_changed $snapshot $reports/post_route_congestion.rpt
-# The route ends after seven rounds (0 to 6): in run 18 they left 1,683
-# violations, 1,349 of them in the two bins that droute.tcl names, and the
-# last three rounds took off 2,593 in about 15 minutes. ROUTE_ROUNDS sets
-# another count.
-set route_rounds 6
+reroute_changed $reports/post_route_congestion.rpt
+# The route ends after eleven rounds (0 to 10). In run 19 rounds 4 to 6 took
+# the violations from 3,057 to 799 at about two minutes each, still a fifth
+# fewer each round. ROUTE_ROUNDS sets another count.
+set route_rounds 10
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
 
