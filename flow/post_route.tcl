@@ -79,6 +79,11 @@ dict for {name move} $moves {
     $pin connect $upstream
     puts "clock pin of $name moved to [$upstream getName]"
 }
+
+# Repair stopped with EST-0104 on the moved clock nets, so the estimate and
+# the extraction are read again.
+estimate_parasitics -placement
+read_spef_scenes $build/post_route_start.spef
 port_register_offset clk $port_registers
 
 # Delay cells, BUFx2 and the xp33 gates are held back from the electrical
