@@ -183,6 +183,15 @@ once it is.
      - 170
      - 799 router violations after round 6 of the reroute; 72 deck markers on 96 windows
      - 26,901 routed
+   * - `20 <20_hybrid_guides.rst>`_
+     - 57ec6e3 [11]
+     - post-route reroute, stopped in its last report; not signed off
+     - -164.4 at the stage's extraction (SS)
+     - -10,456
+     - +6.4 ps (flow, both scenes)
+     - 200 (full global route after the repair)
+     - 9,887 router violations after round 6 of the reroute
+     - 26,901 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -218,3 +227,6 @@ threads, with the post-route stage of 21afcd5 and then b64d99e.
 
 [10] Run 19 took the RTL of 8f132e8 and the stage scripts of 2617017,
 built from synthesis at 14 threads.
+
+[11] Run 20 took run 19's route and repeated its post-route stage with
+the stage scripts of 57ec6e3, at 14 threads.
