@@ -120,6 +120,11 @@ puts "banned instances replaced: [dict size $replaced] ($swapped resized, $split
 # read 100 ps of setup better than extraction on a routed database, so they
 # would leave paths unrepaired. Buffers are bounded to 1% of instances a step
 # to keep the ECO inside its change budget.
+#
+# The split cells' new nets stopped repair_design with EST-0104, so the
+# estimate and the extraction are read again first.
+estimate_parasitics -placement
+read_spef_scenes $build/eco_start.spef
 report_repair_timing eco_replaced
 
 # Weak cells are held back from the electrical and setup repair, as in
