@@ -140,9 +140,7 @@ set_dont_use [get_lib_cells -quiet $banned]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -verbose
 
 # ---- legalisation and rerouting ---------------------------------------------
-# Every signal net is routed again, as in post_route.tcl: with only the
-# changed nets unrouted, run 18's detailed route stopped with DRT-1231 on a
-# pin that the change had not touched.
+# Only the changed nets are routed again, as in post_route.tcl.
 legalise_changed $snapshot $replaced
 reroute_changed $reports/eco_congestion.rpt
 

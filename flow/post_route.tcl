@@ -98,15 +98,11 @@ unset_dont_use $weak_cells
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 
-# With only the changed nets unrouted, run 18's detailed route stopped in its
-# third round with DRT-1231 on a scan input whose net the change had not
-# touched (fanout.lane_history0[70]). The router therefore routes every net
-# again from the guides, which takes about an hour at 14 threads.
+# Only the nets that the repair changed are routed again (incremental.tcl).
+# In run 19 the last reroute rounds took about two minutes each, so the
+# route runs to round 10. ROUTE_ROUNDS sets another count.
 legalise_changed $snapshot {}
 reroute_changed $reports/post_route_congestion.rpt
-# The route ends after eleven rounds (0 to 10). In run 19 rounds 4 to 6 took
-# the violations from 3,057 to 799 at about two minutes each, still a fifth
-# fewer each round. ROUTE_ROUNDS sets another count.
 set route_rounds 10
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
