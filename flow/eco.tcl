@@ -140,13 +140,17 @@ set_dont_use [get_lib_cells -quiet $banned]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -verbose
 
 # ---- legalisation and rerouting ---------------------------------------------
-# Only the changed nets are routed again, as in post_route.tcl.
+# Every signal net is routed again from the guides, as in post_route.tcl:
+# with only the changed nets unrouted, run 18's detailed route stopped with
+# DRT-1231 on a pin that the change had not touched.
 legalise_changed $snapshot $replaced
-reroute_changed $reports/eco_congestion.rpt
+reroute_changed $snapshot $reports/eco_congestion.rpt 1
 
 # ---- detailed route ---------------------------------------------------------
-# ECO_ROUTE_ROUNDS can shorten a trial run on a start that is not yet clean.
-set route_rounds 30
+# The route ends after seven rounds (0 to 6), as in post_route.tcl, where
+# they took about 40 minutes at 14 threads. ECO_ROUTE_ROUNDS sets another
+# count.
+set route_rounds 6
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} { set route_rounds $::env(ECO_ROUTE_ROUNDS) }
 route_and_fill $route_rounds eco_route
 

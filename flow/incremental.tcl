@@ -98,48 +98,49 @@ proc legalise_changed {snapshot free} {
     check_placement -verbose
 }
 
-# ---- rerouting ---------------------------------------------------------------
-# The incremental global route counts every detailed wire as used tracks, and
-# it releases a changed net's tracks only when it destroys that net's wire
-# itself. Run 19 destroyed the changed nets' wires before ending the
-# incremental route, so their old tracks stayed counted beside their new
-# paths, and the changed nets went round (wire16769 from 97 to 278 um, setup
-# -471.7 ps at sign-off against +10.6 ps estimated). Here the global route
-# destroys them, and every other net keeps its wire. Runs 19 to 21 unrouted
-# every net and routed it again from its guides: with short guides for the
-# changed nets that left 9,887 violations after round 6 (run 20) and 30,499
-# after round 3 (run 21), against 3,057 after round 3 with the detours.
-proc reroute_changed {congestion_report} {
+# ---- rerouting --------------------------------------------------------------
+# Nets whose pins changed or moved lose their wires, so the detailed router
+# routes them again from the new guides and keeps every other net. With
+# every_wire set, all signal nets lose their wires and keep their guides.
+proc reroute_changed {snapshot congestion_report {every_wire 0}} {
+    lassign $snapshot places terms
+    set block [ord::get_db_block]
+    set moved [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]} {
+            dict set moved $name $net
+        }
+    }
+    foreach net [dict values $moved] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "nets to reroute: [dict size $moved]"
+    if {$every_wire} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "unchanged nets unrouted as well: $destroyed"
+    }
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 
-# The detailed router can stop with DRT-1231 on a pin of a net that the
-# change did not touch, once a moved neighbour covers its access (run 18,
-# fanout.lane_history0[70]/SI in round 2). The nets of that cell lose their
-# wires and the route starts again, up to four times.
 proc route_and_fill {rounds label} {
     global build
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $build/reports/${label}_drc.rpt -drc_report_iter_step 1 \
-                -droute_end_iter $rounds -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log -> name]} {
-            error $message
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "DRT-1231 on $name, which is not in the block" }
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            puts "DRT-1231 on $name: [$net getName] unrouted"
-        }
-    }
+    detailed_route -output_drc $build/reports/${label}_drc.rpt -drc_report_iter_step 1 \
+        -droute_end_iter $rounds -verbose 1
     check_antennas -report_file $build/reports/${label}_antennas.rpt
 
     place_fill

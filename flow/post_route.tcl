@@ -45,46 +45,7 @@ set snapshot [layout_snapshot]
 # repair. Removing delay buffers from the register tree's root chain here
 # stopped global routing with GRT-0703 on the merged net (run 18), so the
 # balance is made after the clock tree instead.
-set port_registers [clock_port_registers clk]
-port_register_offset clk $port_registers
-
-# ---- late port registers ----------------------------------------------------
-# cts.tcl splits long clock leaves behind one more buffer, so their sinks
-# come about 30 ps after those of the leaves beside them. In run 19 this put
-# the ingress.data0 and ingress.last0 registers 73.9 ps after the mean of all
-# registers (limit 50 ps), and two core reset copies 64.3 ps after it. For a
-# port register more than 40 ps late, the clock pin just below the nearest
-# split buffer on its path from the root (its own, a buffer's or a clock
-# gate's) is moved to the net that feeds that buffer, and the nets are routed
-# again.
-set latencies [register_latencies clk slow]
-set latency_mean [mean [dict values $latencies]]
-set moves [dict create]
-foreach name $port_registers {
-    if {[dict get $latencies $name] - $latency_mean <= 40.0} continue
-    set pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
-    while {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
-        set driver [[[$pin getNet] getFirstOutput] getInst]
-        if {[string match clock_split_* [$driver getName]]} {
-            dict set moves [[$pin getInst] getName] [list $pin [[$driver findITerm A] getNet]]
-            break
-        }
-        set pin [$driver findITerm A]
-        if {$pin eq "NULL"} { set pin [$driver findITerm CLK] }
-    }
-}
-dict for {name move} $moves {
-    lassign $move pin upstream
-    $pin disconnect
-    $pin connect $upstream
-    puts "clock pin of $name moved to [$upstream getName]"
-}
-
-# Repair stopped with EST-0104 on the moved clock nets, so the estimate and
-# the extraction are read again.
-estimate_parasitics -placement
-read_spef_scenes $build/post_route_start.spef
-port_register_offset clk $port_registers
+port_register_offset clk [clock_port_registers clk]
 
 # Delay cells, BUFx2 and the xp33 gates are held back from the electrical
 # and setup repair, so that no weak cell drives a new wire, and freed again
@@ -98,12 +59,17 @@ unset_dont_use $weak_cells
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 
-# Only the nets that the repair changed are routed again (incremental.tcl).
-# In run 19 the last reroute rounds took about two minutes each, so the
-# route runs to round 10. ROUTE_ROUNDS sets another count.
+# With only the changed nets unrouted, run 18's detailed route stopped in its
+# third round with DRT-1231 on a scan input whose net the change had not
+# touched (fanout.lane_history0[70]). The router therefore routes every net
+# again from the guides, which takes about an hour at 14 threads.
 legalise_changed $snapshot {}
-reroute_changed $reports/post_route_congestion.rpt
-set route_rounds 10
+reroute_changed $snapshot $reports/post_route_congestion.rpt 1
+# The route ends after seven rounds (0 to 6): in run 18 they left 1,683
+# violations, 1,349 of them in the two bins that droute.tcl names, and the
+# last three rounds took off 2,593 in about 15 minutes. ROUTE_ROUNDS sets
+# another count.
+set route_rounds 6
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
 
