@@ -192,6 +192,24 @@ once it is.
      - 200 (full global route after the repair)
      - 9,887 router violations after round 6 of the reroute
      - 26,901 routed
+   * - `21 <21_released_tracks.rst>`_
+     - 4651d4c [11]
+     - post-route reroute, stopped after round 3; not signed off
+     - not read after the reroute
+     - not read
+     - not read
+     - not reported
+     - 30,499 router violations after round 3 of the reroute
+     - not reported
+   * - `22 <22_changed_nets_only.rst>`_
+     - 3e027b0 [11]
+     - post-route detailed route of the changed nets, stopped in round 0 after three DRT-1231 stops; not signed off
+     - not read after the route
+     - not read
+     - not read
+     - not reported
+     - 110,413 router violations at 10% of round 0 of the fourth start
+     - not reported
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -228,5 +246,5 @@ threads, with the post-route stage of 21afcd5 and then b64d99e.
 [10] Run 19 took the RTL of 8f132e8 and the stage scripts of 2617017,
 built from synthesis at 14 threads.
 
-[11] Run 20 took run 19's route and repeated its post-route stage with
-the stage scripts of 57ec6e3, at 14 threads.
+[11] Runs 20 to 22 took run 19's route and repeated its post-route stage
+with the stage scripts of the commit named, at 14 threads.
