@@ -219,6 +219,24 @@ Open:
   the stage unroutes every signal net after the repair and routes it again
   from the guides. The final views of runs 14, 16 and 17 come straight
   from the detailed route (`make final_from_route`).
+- Post-route reroute: three more reroutes were tried on run 19's route,
+  none signed off. The global router's source shows that an incremental
+  route counts every detailed wire as used tracks and releases a changed
+  net's tracks only when it destroys that wire itself, which the stage
+  did before it, so the changed nets went round. A full global route with
+  the old guides restored for the unchanged nets (run 20) kept the changed
+  nets short (WNS -164.4 ps and 829 slew pins on the stage's own
+  extraction, against -471.7 ps at sign-off for run 19), but the detailed
+  route left 9,887 violations after round 6. Releasing the changed nets'
+  tracks (run 21) gave guides almost as short as the route stage's (6 nets
+  over 50 um longer, against 104) and 30,499 violations after round 3. A
+  detailed route of the changed nets alone (run 22) stopped three times
+  with DRT-1231 on scan enable pins beside moved cells. The flow keeps run
+  19's reroute (`runs/20_hybrid_guides.rst`, `runs/21_released_tracks.rst`,
+  `runs/22_changed_nets_only.rst`). Moving the clock pins of late port
+  registers ahead of the split leaf buffer put the worst port register at
+  47.7 ps on run 19's route extraction (74.5 ps before), but no route
+  followed, and the move is not in the flow.
 - Run 16's sign-off run was complete (every check, drc on 96 of the 476
   windows) and ended SIGNOFF FAIL: slack, clocks and record failed, and
   routing, drc, lvs and electrical stayed open. Lock, size, structure,
