@@ -210,6 +210,15 @@ once it is.
      - not reported
      - 110,413 router violations at 10% of round 0 of the fourth start
      - not reported
+   * - `23 <23_eco.rst>`_
+     - 3682d7b [12]
+     - kit-update ECO to the final views; ECO sign-off stopped before it ended
+     - -3,064.3 at the stage's extraction (SS, updated kit)
+     - -957,296
+     - -1.0 ps (flow, both scenes)
+     - not reported
+     - 4,024 router violations after round 6 of the reroute
+     - 27,405 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -248,3 +257,6 @@ built from synthesis at 14 threads.
 
 [11] Runs 20 to 22 took run 19's route and repeated its post-route stage
 with the stage scripts of the commit named, at 14 threads.
+
+[12] Run 23 ran the ECO on run 19's final database with the stage
+scripts of 3682d7b, at 14 threads.

@@ -251,15 +251,13 @@ Open:
   stands in `signoff/pending` with its figure. The design is not signed off.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
-  is written but has not been run to the end on any layout, since no routed
-  layout is clean enough to start from. On run 06's
-  routed database it replaced 12,488 banned cells and then changed about
-  4,950 more instances in repair, against 2,464 allowed, before it was
-  stopped in the incremental global route. From 3305b2f to 2617017 its
-  constraint procedure held a bare `source` in place of the updated
-  `setRC.tcl`, so the stage would have stopped there; it takes the same
-  repair estimates as the post-route stage from 2617017, and has not been
-  run since.
+  reached its final views for the first time on run 19's final database
+  (run 23, `runs/23_eco.rst`). It replaced all 12,052 banned instances and
+  `scripts/check_eco.tcl` passes (1,345 other instances changed of 2,424
+  allowed; macros, pass-through flops and pins unchanged), but its reroute
+  of 21,186 changed nets took them round, and on its own extraction it
+  reads WNS -3,064.3 ps, hold -1.0 ps and 4,024 router violations. Its
+  sign-off was stopped before it ended, so the ECO is not signed off.
 - R12: back-to-back packets of one beat run at 57% of the full rate.
 - Mutant 109 (108 before 8f132e8 and 107 before acd6212 added lines) survives: a counter's clock
   gate forced open reloads the counter with its own value, so nothing at
