@@ -19,7 +19,7 @@ $(BUILD)/cts.odb: $(BUILD)/stitch.odb $(call stamped,flow/cts.tcl flow/clock_bal
 
 # Global routing with its repairs takes over an hour, and detailed routing
 # as long again, so each has its own stage.
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(call stamped,flow/route.tcl $(STAGE_COMMON))
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb $(call stamped,flow/route.tcl flow/layers.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,route)
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call stamped,flow/droute.tcl $(STAGE_COMMON))

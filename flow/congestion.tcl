@@ -6,15 +6,12 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage place_global
 
 # ---- trial route ------------------------------------------------------------
-# The same layer adjustments as the routing stage, but the route is kept with
-# its overflow, so that a placement can be judged by its congestion map.
+# The layer adjustments of the routing stage, from layers.tcl, but the route
+# is kept with its overflow, so that a placement can be judged by its
+# congestion map.
 set reports $build/reports
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.25
+source [file join [file dirname [info script]] layers.tcl]
+route_layer_adjustments
 global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $reports/congestion_trial.rpt -verbose
 

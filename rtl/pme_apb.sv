@@ -5,7 +5,6 @@
 module pme_apb (
   input  logic           pclk,
   input  logic           reset_n,
-  input  logic           core_reset_n,
   input  logic           scan_en,
 
   // APB
@@ -28,7 +27,12 @@ module pme_apb (
   // response, stable while acknowledge is high
   input  logic           acknowledge,
   input  logic           response_error,
-  input  logic [255:0]   response_data
+  input  logic [255:0]   response_data,
+
+  // core ready level, cleared by the core reset, and its pclk view, which
+  // the core reads back
+  input  logic           core_ready,
+  output logic           core_ready_sync
 );
 
   import pme_pkg::*;
@@ -71,9 +75,15 @@ module pme_apb (
   assign access_phase = apb_psel & apb_penable;
 
   // ---- handshake -----------------------------------------------------------
-  // request and acknowledge follow a four-phase protocol. request is only
-  // cleared by the core reset, so a command passed to the core before an APB
-  // reset still runs to its end and the handshake returns to idle.
+  // request and acknowledge follow a four-phase protocol. The slave sees the
+  // core reset only through core_ready: the core clears it in reset and sets
+  // it again only after reading back that this side has seen it low, with the
+  // request low. While core_ready_sync is low the slave drops the request and
+  // ends core accesses with PSLVERR, so every core reset ends the access that
+  // the core may have taken before it, and the core takes no request raised
+  // before this side saw the reset. request is not cleared by the APB reset,
+  // so a command passed to the core before an APB reset still runs to its end
+  // and the handshake returns to idle.
   logic acknowledge_sync;
   logic request_live;
   logic response_ready;
@@ -81,6 +91,7 @@ module pme_apb (
   logic [31:0] read_value;
   logic start;
   logic finish;
+  logic accept;
   logic complete;
 
   pme_sync acknowledge_synchronizer (
@@ -89,12 +100,19 @@ module pme_apb (
     .sync_out (acknowledge_sync)
   );
 
-  assign start    = reset_n & core_access & core_reset_n & !request & !request_live & !response_ready & !acknowledge_sync;
+  pme_sync core_ready_synchronizer (
+    .clk      (pclk),
+    .async_in (core_ready),
+    .sync_out (core_ready_sync)
+  );
+
+  assign start    = reset_n & core_access & core_ready_sync & !request & !request_live & !response_ready & !acknowledge_sync;
   assign finish   = request & acknowledge_sync;
+  assign accept   = finish & request_live & core_ready_sync;
   assign complete = access_phase & apb_pready;
 
   always_ff @(posedge pclk) begin
-    if (!core_reset_n)
+    if (!core_ready_sync)
       request <= 1'b0;
     else if (start)
       request <= 1'b1;
@@ -103,7 +121,7 @@ module pme_apb (
   end
 
   always_ff @(posedge pclk) begin
-    if (!reset_n || !core_reset_n) begin
+    if (!reset_n || !core_ready_sync) begin
       request_live    <= 1'b0;
       response_ready  <= 1'b0;
       response_failed <= 1'b0;
@@ -113,7 +131,7 @@ module pme_apb (
       else if (finish)
         request_live <= 1'b0;
 
-      if (finish && request_live) begin
+      if (accept) begin
         response_ready  <= 1'b1;
         response_failed <= response_error;
       end else if (complete) begin
@@ -143,7 +161,7 @@ module pme_apb (
 
   pme_clock_gate read_gate (
     .clk         (pclk),
-    .enable      (finish & request_live),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -157,7 +175,7 @@ module pme_apb (
   logic table_read_done;
   logic pattern_read_done;
 
-  assign table_read_done   = finish & request_live & !response_error & (request_word == 5'h03)
+  assign table_read_done   = accept & !response_error & (request_word == 5'h03)
                            & !request_data[31] & (request_data[29:28] != TABLE_CLEAR);
   assign pattern_read_done = table_read_done & (request_data[29:28] == TABLE_PATTERN);
 
@@ -195,9 +213,9 @@ module pme_apb (
   end
 
   // ---- APB response --------------------------------------------------------
-  assign apb_pready = reset_n & (!core_access | !core_reset_n | response_ready);
+  assign apb_pready = reset_n & (!core_access | !core_ready_sync | response_ready);
 
-  assign apb_pslverr = access_phase & (local_error | (core_access & (!core_reset_n | (response_ready & response_failed))));
+  assign apb_pslverr = access_phase & (local_error | (core_access & (!core_ready_sync | (response_ready & response_failed))));
 
   always_comb begin
     apb_prdata = '0;

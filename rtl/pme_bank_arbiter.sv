@@ -112,7 +112,7 @@ module pme_bank_arbiter
 
   // ---- checks -------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(table_issue && request.valid));
       assert (!(table_start && (table_issue || table_wait)));

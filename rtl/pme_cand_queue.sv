@@ -147,7 +147,7 @@ module pme_cand_queue
 
   // ---- checks -------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!(write_valid && count == 5'(QUEUE_DEPTH)));
       assert (!pop || head_valid);
       assert ((grant_column & (grant_column - 1'b1)) == '0);

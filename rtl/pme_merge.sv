@@ -201,7 +201,7 @@ module pme_merge
     assign retract[n] = failed_last;
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && !test_enable) begin
         assert (valid == (fill != '0));
         assert (!retract[n] || fill != '0);
       end
@@ -895,31 +895,71 @@ module pme_merge
   // Status for the ingress
   // ==========================================================================
 
-  logic [6:0] items_low;
-  logic [6:0] items_high;
+  logic [6:0] items_hits;
   logic [6:0] items_front;
   logic [6:0] items_back;
   logic [6:0] items_rest;
-  logic [6:0] items_low_q;
-  logic [6:0] items_high_q;
+  logic [6:0] items_hits_q;
   logic [6:0] items_front_q;
   logic [6:0] items_back_q;
   logic [6:0] items_rest_q;
 
-  // A hit FIFO entry counts until it is popped, also when release drops its
-  // hits for longer ones at the same bytes, so the count may be above what
-  // will be sent but never below. A released beat counts only its kept hits,
-  // at most one at each offset.
+  // ---- hit FIFO items -------------------------------------------------------
+  // Release keeps the longest hit at each end byte, so the hit FIFOs hold at
+  // most two records for each beat from the oldest unreleased tag to the
+  // newest tag written into a FIFO that holds an entry, and at most one for
+  // each entry. The count is the smaller bound. oldest_unreleased_tag is
+  // from the cycle before and only older, so the span can be above what
+  // will be sent but never below (checked below). With one hit a beat on
+  // each of the eight lookups, the span bound counts the beats, where the
+  // entries alone would count four times as many records.
+  logic [LOOKUPS-1:0][TAG_BITS-1:0] tail_tag;
+  logic [TAG_BITS-1:0]              newest_tag;
+  logic                             any_entry;
+  logic [TAG_BITS-1:0]              span;
+  logic [6:0]                       entries;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < LOOKUPS; n++) begin
+      if (slot_write[n]) begin
+        tail_tag[n] <= write_hit[n].tag;
+      end
+    end
+  end
+
   always_comb begin
-    items_low   = '0;
-    items_high  = '0;
+    logic [3:0][TAG_BITS-1:0] pair_tag;
+    logic [3:0]               pair_valid;
+    logic [1:0][TAG_BITS-1:0] quad_tag;
+    logic [1:0]               quad_valid;
+
+    entries = '0;
+    for (int n = 0; n < LOOKUPS; n++) begin
+      entries = entries + 7'(hit_fill[n]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      {pair_valid[p], pair_tag[p]} = newer_of(hit_fill[2*p] != '0, tail_tag[2*p], hit_fill[2*p+1] != '0, tail_tag[2*p+1]);
+    end
+    for (int q = 0; q < 2; q++) begin
+      {quad_valid[q], quad_tag[q]} = newer_of(pair_valid[2*q], pair_tag[2*q], pair_valid[2*q+1], pair_tag[2*q+1]);
+    end
+    {any_entry, newest_tag} = newer_of(quad_valid[0], quad_tag[0], quad_valid[1], quad_tag[1]);
+
+    span = newest_tag - oldest_unreleased_tag;
+    if (!any_entry) begin
+      items_hits = '0;
+    end else if (span < TAG_BITS'(32) && {span[4:0], 1'b0} + 7'd2 < entries) begin
+      items_hits = {span[4:0], 1'b0} + 7'd2;
+    end else begin
+      items_hits = entries;
+    end
+  end
+
+  // A released beat counts only its kept hits, at most one at each offset.
+  always_comb begin
     items_front = '0;
     items_back  = '0;
     items_rest  = 7'(eop_fill) + 7'(m_axis_tvalid) + 7'(skid_valid);
-    for (int n = 0; n < LOOKUPS / 2; n++) begin
-      items_low  = items_low + 7'(hit_fill[n]);
-      items_high = items_high + 7'(hit_fill[LOOKUPS / 2 + n]);
-    end
     if (front_valid) begin
       items_front = 7'(front_end) + 7'(has_even) + 7'(has_odd);
     end
@@ -930,8 +970,7 @@ module pme_merge
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      items_low_q           <= '0;
-      items_high_q          <= '0;
+      items_hits_q          <= '0;
       items_front_q         <= '0;
       items_back_q          <= '0;
       items_rest_q          <= '0;
@@ -940,12 +979,11 @@ module pme_merge
       oldest_unreleased_tag <= '0;
       merge_idle            <= 1'b1;
     end else begin
-      items_low_q           <= items_low;
-      items_high_q          <= items_high;
+      items_hits_q          <= items_hits;
       items_front_q         <= items_front;
       items_back_q          <= items_back;
       items_rest_q          <= items_rest;
-      merge_room            <= items_low_q + items_high_q + items_front_q + items_back_q + items_rest_q <= 7'(BACKLOG_LIMIT);
+      merge_room            <= items_hits_q + items_front_q + items_back_q + items_rest_q <= 7'(BACKLOG_LIMIT);
       eop_free              <= 4'(EOP_DEPTH) - eop_fill;
       oldest_unreleased_tag <= release_ready ? release_tag : watermark;
       merge_idle            <= ~|head_valid & ~front_valid & ~m_axis_tvalid & ~skid_valid;
@@ -956,18 +994,10 @@ module pme_merge
   // Checks
   // ==========================================================================
 
-  logic [LOOKUPS-1:0][TAG_BITS-1:0] pushed_tag;
-
+  // In shift every clock gate is open and the registers load each cycle, so
+  // the checks hold only in functional mode.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < LOOKUPS; n++) begin
-      if (slot_write[n]) begin
-        pushed_tag[n] <= write_hit[n].tag;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       for (int n = 0; n < LOOKUPS; n++) begin
         logic [BANKS-1:0] carriers;
         for (int k = 0; k < BANKS; k++) begin
@@ -980,7 +1010,9 @@ module pme_merge
         assert (!head_valid[n] || head_mask[n] == hit_head[n].mask);
         assert (!hidden[n] || hit_fill[n] == '0);
         assert (!(n % 2 == 1 && head_valid[n]) || !hit_head[n].mask[0]);
-        assert (!(slot_write[n] && hit_fill[n] != '0) || tag_older(pushed_tag[n], write_hit[n].tag));
+        assert (!(slot_write[n] && hit_fill[n] != '0) || tag_older(tail_tag[n], write_hit[n].tag));
+        // the span bound of the backlog count holds every counted entry
+        assert (hit_fill[n] == '0 || (!tag_older(head_tag[n], oldest_unreleased_tag) && !tag_older(tail_tag[n], head_tag[n])));
         assert (!slot_write[n] || write_hit[n].tag == arriving_tag[n]);
         assert (!slot_write[n] || write_hit[n].length_minus_1 == arriving_length[n]);
       end
@@ -1020,6 +1052,14 @@ module pme_merge
   // ==========================================================================
   // Helpers
   // ==========================================================================
+
+  // {valid, tag} of the newer of two tags, either of which may be absent
+  function automatic logic [TAG_BITS:0] newer_of(input logic first_valid, input logic [TAG_BITS-1:0] first_tag,
+                                                 input logic second_valid, input logic [TAG_BITS-1:0] second_tag);
+    if (second_valid && (!first_valid || tag_older(first_tag, second_tag)))
+      return {1'b1, second_tag};
+    return {first_valid, first_tag};
+  endfunction
 
   // {first not after second, second not after first}, within a 128-tag window
   function automatic logic [1:0] order_pair(input logic [TAG_BITS-1:0] first_tag, input logic [TAG_BITS-1:0] second_tag);

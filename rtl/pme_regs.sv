@@ -19,6 +19,10 @@ module pme_regs (
   output logic             response_error,
   output logic [255:0]     response_data,
 
+  // ready level, cleared in reset, and the APB side's view of it
+  output logic             core_ready,
+  input  logic             apb_ready,
+
   // control and status
   output logic             enable,
   input  logic             front_idle,
@@ -80,7 +84,7 @@ module pme_regs (
   state_t           state;
   state_t           next_state;
   logic             request_sync;
-  logic             after_reset;
+  logic             apb_ready_sync;
   logic             start;
   logic             idle;
   logic [3:0][31:0] count;
@@ -92,11 +96,26 @@ module pme_regs (
     .sync_out (request_sync)
   );
 
-  // No request is taken in reset, so the response keeps the last answer. The
-  // APB side can still finish on that answer through an acknowledge it
-  // synchronized before the reset.
+  pme_sync ready_echo_synchronizer (
+    .clk      (clk),
+    .async_in (apb_ready),
+    .sync_out (apb_ready_sync)
+  );
+
+  // core_ready falls in reset and rises only once the APB side's view of it
+  // reads low, so that side has seen the reset and dropped its request, and
+  // the request reads low. No request is taken before, so the response keeps
+  // the last answer, which the APB side can still finish on through an
+  // acknowledge it synchronized before the reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      core_ready <= 1'b0;
+    else if (!apb_ready_sync && !request_sync)
+      core_ready <= 1'b1;
+  end
+
   assign idle  = front_idle & back_idle;
-  assign start = reset_n & (state == IDLE) & request_sync;
+  assign start = reset_n & core_ready & (state == IDLE) & request_sync;
 
   // ---- table command fields ------------------------------------------------
   logic       command_write;
@@ -112,9 +131,6 @@ module pme_regs (
   assign command_allowed = !enable & idle;
 
   // ---- request decode ------------------------------------------------------
-  // A request already high in the first cycle after reset was raised before
-  // the reset. It is answered with an error and changes nothing, so that the
-  // handshake cannot hang.
   logic        respond_now;
   logic        respond_error;
   logic [31:0] respond_word;
@@ -134,41 +150,37 @@ module pme_regs (
 
     if (start) begin
       respond_now = 1'b1;
-      if (after_reset) begin
-        respond_error = 1'b1;
-      end else begin
-        case (request_word)
-          WORD_CTRL: begin
-            write_control  = request_write;
-            clear_counters = request_write & request_data[1];
-            respond_word   = {31'd0, enable};
-          end
-          WORD_STATUS: begin
-            respond_error = request_write;
-            respond_word  = {30'd0, enable, idle};
-          end
-          WORD_TBL_CMD: begin
-            respond_error = !request_write | !command_allowed;
-            table_start   = request_write & command_allowed;
-            respond_now   = !table_start;
-          end
-          WORD_HASH_MIX: begin
-            respond_error = request_write & !command_allowed;
-            write_mix     = request_write & command_allowed;
-            respond_word  = {24'd0, hash_mix};
-          end
-          WORD_BYTES,
-          WORD_PACKETS,
-          WORD_HITS,
-          WORD_CANDIDATES: begin
-            respond_error = request_write;
-            respond_word  = count[request_word[1:0]];
-          end
-          default: begin
-            respond_error = 1'b1;
-          end
-        endcase
-      end
+      case (request_word)
+        WORD_CTRL: begin
+          write_control  = request_write;
+          clear_counters = request_write & request_data[1];
+          respond_word   = {31'd0, enable};
+        end
+        WORD_STATUS: begin
+          respond_error = request_write;
+          respond_word  = {30'd0, enable, idle};
+        end
+        WORD_TBL_CMD: begin
+          respond_error = !request_write | !command_allowed;
+          table_start   = request_write & command_allowed;
+          respond_now   = !table_start;
+        end
+        WORD_HASH_MIX: begin
+          respond_error = request_write & !command_allowed;
+          write_mix     = request_write & command_allowed;
+          respond_word  = {24'd0, hash_mix};
+        end
+        WORD_BYTES,
+        WORD_PACKETS,
+        WORD_HITS,
+        WORD_CANDIDATES: begin
+          respond_error = request_write;
+          respond_word  = count[request_word[1:0]];
+        end
+        default: begin
+          respond_error = 1'b1;
+        end
+      endcase
     end
   end
 
@@ -219,11 +231,9 @@ module pme_regs (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state       <= IDLE;
-      after_reset <= 1'b1;
       acknowledge <= 1'b0;
     end else begin
       state       <= next_state;
-      after_reset <= 1'b0;
       acknowledge <= (next_state == RESPOND);
     end
   end
@@ -449,24 +459,26 @@ module pme_regs (
     pattern_read_previous <= pattern_read_data;
   end
 
+  // The checks hold only in functional mode: in shift every clock gate is
+  // open and the registers load each cycle.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !scan_en) begin
       if (capture_pattern)
         assert (pattern_read_data == pattern_read_previous);
     end
   end
 
-  // response held through a core reset
-  logic         reset_previous_n;
+  // The response is held from a core reset until the core is ready again.
+  logic         ready_previous;
   logic [256:0] response_previous;
 
   always_ff @(posedge clk) begin
-    reset_previous_n  <= reset_n;
+    ready_previous    <= core_ready;
     response_previous <= {response_error, response_data};
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_previous_n)
+    if (!ready_previous && !scan_en)
       assert ({response_error, response_data} == response_previous);
   end
 

@@ -64,7 +64,6 @@ module pme_top
 
   logic [RESET_COPIES-1:0] core_reset_n;
   logic                    apb_reset_n;
-  logic                    core_reset_apb_n;
   logic [RESET_COPIES-1:0] core_reset;
 
   pme_reset_sync #(
@@ -81,14 +80,6 @@ module pme_top
     .reset_n      (presetn),
     .test_mode    (test_mode),
     .sync_reset_n (apb_reset_n)
-  );
-
-  // core reset as seen by the APB slave
-  pme_reset_sync core_reset_apb_sync (
-    .clk          (pclk),
-    .reset_n      (rst_n),
-    .test_mode    (test_mode),
-    .sync_reset_n (core_reset_apb_n)
   );
 
   assign core_reset = ~core_reset_n;
@@ -394,6 +385,7 @@ module pme_top
   pme_watermark watermark_unit (
     .clk                (clk),
     .reset              (core_reset[RESET_WATERMARK]),
+    .test_enable        (scan_en),
     .queue_head_valid   (queue_head_valid),
     .queue_head         (queue_head),
     .queue_next_tag     (queue_next_tag),
@@ -446,11 +438,12 @@ module pme_top
   logic         acknowledge;
   logic         response_error;
   logic [255:0] response_data;
+  logic         core_ready;
+  logic         core_ready_apb;
 
   pme_apb apb (
     .pclk           (pclk),
     .reset_n        (apb_reset_n),
-    .core_reset_n   (core_reset_apb_n),
     .scan_en        (scan_en),
     .apb_paddr      (apb_paddr),
     .apb_psel       (apb_psel),
@@ -467,7 +460,9 @@ module pme_top
     .table_data     (table_data),
     .acknowledge    (acknowledge),
     .response_error (response_error),
-    .response_data  (response_data)
+    .response_data  (response_data),
+    .core_ready     (core_ready),
+    .core_ready_sync (core_ready_apb)
   );
 
   pme_regs regs (
@@ -482,6 +477,8 @@ module pme_top
     .acknowledge           (acknowledge),
     .response_error        (response_error),
     .response_data         (response_data),
+    .core_ready            (core_ready),
+    .apb_ready             (core_ready_apb),
     .enable                (enable),
     .front_idle            (front_idle),
     .back_idle             (back_idle),

@@ -194,8 +194,10 @@ module pme_verify_lane
     expected_tag <= history_tag_next;
   end
 
+  // In shift every clock gate is open and the registers load each cycle, so
+  // the checks hold only in functional mode.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       if (read_valid) begin
         assert (distance <= TAG_BITS'(AGE_LIMIT));
         assert (step == distance[3:0]);

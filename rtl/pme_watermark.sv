@@ -7,6 +7,7 @@ module pme_watermark
 (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 test_enable,
   input  logic [LOOKUPS-1:0]                   queue_head_valid,
   input  candidate_t [LOOKUPS-1:0]             queue_head,
   input  logic [LOOKUPS-1:0][TAG_BITS-1:0]     queue_next_tag,
@@ -136,8 +137,10 @@ module pme_watermark
   end
 
   // ---- checks -------------------------------------------------------------
+  // test_enable is read only here: in shift every clock gate is open and the
+  // registers load each cycle, so the checks hold only in functional mode.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_enable) begin
       assert (!tag_older(pending_next, oldest_pending_tag));
       for (int n = 0; n < LOOKUPS; n++) begin
         for (int m = 0; m < LOOKUPS; m++) begin
