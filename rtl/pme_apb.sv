@@ -227,4 +227,20 @@ module pme_apb (
       apb_prdata = read_value;
   end
 
+  // ---- checks --------------------------------------------------------------
+  // acknowledge_sync at an edge is the acknowledge two edges earlier, when the
+  // core held its answer, so the response captured at that edge must still be
+  // the one sampled then. Shift opens every clock gate, so the check holds
+  // only in functional mode.
+  logic [1:0][256:0] response_previous;
+
+  always_ff @(posedge pclk) begin
+    response_previous <= {response_previous[0], {response_error, response_data}};
+  end
+
+  always_ff @(posedge pclk) begin
+    if (acknowledge_sync && !scan_en)
+      assert ({response_error, response_data} == response_previous[1]);
+  end
+
 endmodule

@@ -905,14 +905,15 @@ module pme_merge
   logic [6:0] items_rest_q;
 
   // ---- hit FIFO items -------------------------------------------------------
-  // Release keeps the longest hit at each end byte, so the hit FIFOs hold at
-  // most two records for each beat from the oldest unreleased tag to the
-  // newest tag written into a FIFO that holds an entry, and at most one for
-  // each entry. The count is the smaller bound. oldest_unreleased_tag is
-  // from the cycle before and only older, so the span can be above what
-  // will be sent but never below (checked below). With one hit a beat on
-  // each of the eight lookups, the span bound counts the beats, where the
-  // entries alone would count four times as many records.
+  // A beat packs its hits into one record unless its first step is above 31,
+  // which needs 16 beats without a hit before it in its packet, so a span of
+  // at most 32 beats gives at most one record a beat plus two. The span runs
+  // from the oldest unreleased tag to the newest tag written into a FIFO that
+  // holds an entry, and the count is the smaller of that bound and the
+  // entries. oldest_unreleased_tag is from the cycle before and only older,
+  // so the span can be above the beats held but never below (checked below).
+  // With a hit on every lookup of every beat, the span bound counts one item
+  // a beat where the entries are eight.
   logic [LOOKUPS-1:0][TAG_BITS-1:0] tail_tag;
   logic [TAG_BITS-1:0]              newest_tag;
   logic                             any_entry;
@@ -948,8 +949,8 @@ module pme_merge
     span = newest_tag - oldest_unreleased_tag;
     if (!any_entry) begin
       items_hits = '0;
-    end else if (span < TAG_BITS'(32) && {span[4:0], 1'b0} + 7'd2 < entries) begin
-      items_hits = {span[4:0], 1'b0} + 7'd2;
+    end else if (span < TAG_BITS'(32) && 7'(span) + 7'd3 < entries) begin
+      items_hits = 7'(span) + 7'd3;
     end else begin
       items_hits = entries;
     end
