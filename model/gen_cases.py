@@ -1311,8 +1311,80 @@ def case_random():
     return case
 
 
+def case_shift():
+    case = Case("shift")
+    rng = random.Random(7025)
+    patterns = small_set(rng, 24, [])
+    tables = build_tables(patterns)
+    case.tables = tables
+    writes = load_sequence(tables.image)
+    packets = traffic(rng, list(patterns.values()), 12, 40, 200, 1.0)
+    segment = case.segment(writes, packets_to_beats(packets), image_from_writes(writes))
+    check({hit.index >> 8 for hit in segment.result.hits} == {0, 1, 2, 3}, "shift traffic misses a bank")
+    return case
+
+
+# The bench measures BANK_LOAD_CYCLES clk cycles from the acceptance of beat
+# BANK_LOAD_WARM_UP, and the stream runs BANK_LOAD_MARGIN beats past the
+# window at the expected rate.
+BANK_LOAD_CYCLES = 10000
+BANK_LOAD_WARM_UP = 64
+BANK_LOAD_MARGIN = 64
+BANK_LOAD_ROW = 32
+
+# pattern length and bank of each lookup 2g + o, None for no pattern
+BANK_LOAD_LENGTHS = (4, 7, 9, 8, 12, 15, 32, 21)
+BANK_LOAD_SHAPES = ((0, 1, 2, 0, 1, 3, 0, 2),
+                    (0, None, None, 1, 2, None, None, 0),
+                    (0, 1, 2, 0, 2, 0, 0, 1))
+
+
+def bank_load_patterns(banks):
+    """A run of "AB" for each lookup that has a bank, ending in A at offset 0 and in B at offset 1."""
+    run = b"AB" * 17
+    rows = [BANK_LOAD_ROW] * 4
+    patterns = {}
+    lookups = {}
+    for lookup, bank in enumerate(banks):
+        if bank is None:
+            continue
+        length = BANK_LOAD_LENGTHS[lookup]
+        index = 256 * bank + rows[bank]
+        rows[bank] += 1
+        patterns[index] = run[:len(run) - 1 + lookup % 2][-length:]
+        lookups[index] = lookup
+    return patterns, lookups
+
+
+def case_bank_load():
+    case = Case("bank_load")
+    for number, banks in enumerate(BANK_LOAD_SHAPES, start=1):
+        patterns, lookups = bank_load_patterns(banks)
+        tables = build_tables(patterns)
+        check(all(tables.groups[index] == lookup // 2 for index, lookup in lookups.items()), "bank_load groups")
+        check(tables.image.mix == [0] * 4, "bank_load set loads with mixing")
+        writes = load_sequence(tables.image)
+        loads = [sum(1 for bank in banks if bank == k) for k in range(4)]
+        beats = BANK_LOAD_WARM_UP + BANK_LOAD_CYCLES // max(loads) + BANK_LOAD_MARGIN
+        segment = case.segment(writes, packets_to_beats([b"AB" * beats]), image_from_writes(writes))
+        if number == 1:
+            case.tables = tables
+        else:
+            case.files["patterns%d.txt" % number] = pattern_listing(tables)
+
+        # Every lookup with a pattern gives a verifying candidate each beat
+        # once 32 bytes are seen, and each beat makes one record.
+        wanted = sorted((lookup, index, 1 << (lookup % 2)) for index, lookup in lookups.items())
+        check(all(sorted(entries) == wanted for entries in segment.result.candidates[16:]), "bank_load entries")
+        covered = [hit.byte_index for hit in segment.result.hits if hit.byte_index >= 31]
+        check(covered == list(range(31, 2 * beats)), "bank_load hits")
+        check(len(segment.result.records) <= beats + 1, "bank_load records")
+        case.info.append(("segment %d bank loads" % number, loads))
+    return case
+
+
 CASES = [case_workload, case_floor, case_latency, case_rate, case_order, case_age, case_stall, case_packets,
-         case_core_reset, case_apb_reset, case_tables, case_random]
+         case_core_reset, case_apb_reset, case_tables, case_random, case_shift, case_bank_load]
 
 
 # ============================================================================

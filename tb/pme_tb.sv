@@ -40,6 +40,12 @@ module pme_tb;
   localparam int  BACKLOG_EDGES      = 14;
   localparam int  STATUS_TRIAL_DRAIN = 20;
   localparam real RUN_TIME_LIMIT_NS  = 30.0e6;
+  localparam int  BANK_LOAD_SEGMENTS = 3;
+  localparam int  BANK_LOAD_WARM_UP  = 64;
+  localparam int  BANK_LOAD_CYCLES   = 10000;
+  localparam int  BANK_LOAD_SLACK    = 2;
+  localparam int  SHIFT_CYCLES       = 300;
+  localparam real SHIFT_PERIOD_NS    = 10.0;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -140,8 +146,6 @@ module pme_tb;
   // flops hold any value until the first reset has been clocked through.
   logic [1:0] core_sync = '0;
   logic [1:0] core_hold = '1;
-  logic [1:0] view_sync = '0;
-  logic [1:0] view_hold = '1;
   logic [1:0] apb_sync  = '0;
   logic [1:0] apb_hold  = '1;
 
@@ -154,16 +158,6 @@ module pme_tb;
   always @(posedge clk)
     core_hold <= {core_hold[0], core_sync[1]};
 
-  // core reset as the APB slave sees it
-  always @(posedge pclk or negedge rst_n)
-    if (!rst_n)
-      view_sync <= '0;
-    else
-      view_sync <= {view_sync[0], 1'b1};
-
-  always @(posedge pclk)
-    view_hold <= {view_hold[0], view_sync[1]};
-
   always @(posedge pclk or negedge presetn)
     if (!presetn)
       apb_sync <= '0;
@@ -175,8 +169,48 @@ module pme_tb;
 
   // test mode bypasses the synchronizers
   wire core_up = test_mode ? rst_n : core_hold[1];
-  wire view_up = test_mode ? rst_n : view_hold[1];
   wire apb_up  = test_mode ? presetn : apb_hold[1];
+
+  // The APB slave sees the core through core_ready, a clk flop cleared by the
+  // core reset and carried to the slave by two pclk flops. It rises once the
+  // core is out of reset and reads both that view (through two clk flops)
+  // and the request low. The request is not visible here, so two bounds are
+  // kept. ready_early ignores the request and waits for the lower view,
+  // ready_late waits for the higher view and for request_bound, which stays
+  // high one pclk edge longer than the higher view. core_ready lies between
+  // them, so the view is known only where both agree.
+  logic       ready_early   = 1'b1;
+  logic       ready_late    = 1'b0;
+  logic [1:0] view_early    = '1;
+  logic [1:0] view_late     = '0;
+  logic [1:0] echo_early    = '1;
+  logic [1:0] echo_late     = '0;
+  logic       request_bound = 1'b1;
+  logic [1:0] request_echo  = '1;
+
+  always @(posedge clk) begin
+    if (!core_up) begin
+      ready_early <= 1'b0;
+      ready_late  <= 1'b0;
+    end else begin
+      if (!echo_late[1])
+        ready_early <= 1'b1;
+      if (!echo_early[1] && !request_echo[1])
+        ready_late <= 1'b1;
+    end
+    echo_early   <= {echo_early[0], view_early[1]};
+    echo_late    <= {echo_late[0], view_late[1]};
+    request_echo <= {request_echo[0], request_bound};
+  end
+
+  always @(posedge pclk) begin
+    view_early    <= {view_early[0], ready_early};
+    view_late     <= {view_late[0], ready_late};
+    request_bound <= view_early[1];
+  end
+
+  wire view_up   = view_late[1];
+  wire view_down = !view_early[1];
 
   // ==========================================================================
   // Run state and reporting
@@ -543,6 +577,8 @@ module pme_tb;
       bit          aborted;
       bit          at_once;
       bit          core_down;
+      bit          core_access;
+      bit          untaken;
 
       // paddr and pwrite stay until the next access, as APB asks of a
       // master; pwdata carries junk, which the slave must ignore
@@ -577,6 +613,12 @@ module pme_tb;
       apb_pwdata  = write_data;
       @(posedge pclk);
 
+      // A request raised while the slave sees the core up, with the core in
+      // reset or not ready, is never taken, because core_ready rises only
+      // after the view has fallen and the request is low again.
+      core_access = is_core_register(address) && !is_local_access(write, address);
+      untaken     = core_access && apb_up && view_up && (!core_up || !ready_early);
+
       // access phase
       -> apb_setup_ended;
       if (!presetn) begin
@@ -598,13 +640,23 @@ module pme_tb;
           // Local registers, TBL_CMD reads and refused offsets need no wait
           // state, nor does a core access while the slave sees the core in
           // reset. The slave's own reset holds pready low.
-          core_down = !view_up && is_core_register(address) && !is_local_access(write, address);
+          core_down = view_down && core_access;
           at_once   = apb_up && (is_local_access(write, address) || core_down);
           if (at_once && apb_pready !== 1'b1)
             fail($sformatf("APB %s of %03h took a wait state at pclk edge %0d of the access, expected none",
                            access_name(write), address, waits + 1));
           if (core_down && apb_up && apb_pready === 1'b1 && apb_pslverr !== 1'b1)
             fail($sformatf("APB %s of %03h ended without PSLVERR while the core was in reset", access_name(write),
+                           address));
+
+          // While the slave sees the core up, an access ends on the core's
+          // own answer, and only TBL_CMD and HASH_MIX writes can be refused.
+          if (untaken && apb_up && view_up && apb_pready === 1'b1)
+            fail($sformatf("APB %s of %03h ended at pclk edge %0d of the access while the slave saw the core up, although the core was in reset or not ready when the access began",
+                           access_name(write), address, waits + 1));
+          if (core_access && apb_up && view_up && apb_pready === 1'b1 && apb_pslverr === 1'b1
+              && !(write && core_may_refuse(address)))
+            fail($sformatf("APB %s of %03h ended with PSLVERR while the slave saw the core up", access_name(write),
                            address));
           if (apb_pready === 1'b1) begin
             error     = apb_pslverr;
@@ -658,6 +710,13 @@ module pme_tb;
     if (word == ADDRESS_STATUS || (word >= ADDRESS_COUNT_BYTES && word <= ADDRESS_COUNT_CANDIDATES))
       return write;
     return word != ADDRESS_CTRL && word != ADDRESS_HASH_MIX;
+  endfunction
+
+  // writes refused while the engine is enabled or busy
+  function automatic bit core_may_refuse(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == ADDRESS_TABLE_COMMAND || word == ADDRESS_HASH_MIX;
   endfunction
 
   function automatic void judge_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1131,7 +1190,7 @@ module pme_tb;
     rst_n = 1'b1;
     #1.3;
     presetn = 1'b1;
-    wait (core_hold[1] && view_hold[1] && apb_hold[1]);
+    wait (core_hold[1] && view_up && apb_hold[1]);
     @(posedge pclk);
   endtask
 
@@ -1466,7 +1525,8 @@ module pme_tb;
 
   // core reset: mid-traffic, during APB accesses, short pulses cutting a
   // counter read and a table write, pulses shorter than a clk period, table
-  // commands cut in every bank, one-edge resets in test mode
+  // commands cut in every bank, one-edge resets in test mode, short pulses at
+  // a CLEAR's setup phase and at a read's capture
   task automatic run_core_reset();
     logic [31:0]     value;
     logic [31:0]     cut_command;
@@ -1514,7 +1574,7 @@ module pme_tb;
       fail("core_reset: no record came out of segment 1 before the reset (model or design)");
 
     // accesses once the APB slave sees the core in reset
-    wait (!view_hold[1]);
+    wait (view_down);
     apb_read_check(ADDRESS_ID, ID_VALUE, '1, "core_reset ID in reset");
     apb_read(ADDRESS_STATUS, value, 1'b1, "core_reset STATUS in reset");
     apb_read(ADDRESS_COUNT_BYTES, value, 1'b1, "core_reset CNT_BYTES in reset");
@@ -1535,7 +1595,7 @@ module pme_tb;
     $display("core_reset: CTRL read in the first pclk cycle after rst_n rose: PSLVERR %0d, data %08h", error, value);
     if (aborted || (!error && value != 0))
       fail($sformatf("core_reset: CTRL read after the reset gave %08h (error %0d), expected ENABLE 0", value, error));
-    wait (view_hold[1]);
+    wait (view_up);
     apb_transfer(1'b0, ADDRESS_HASH_MIX, 32'h0, value, error, aborted, 1'b1);
     judge_transfer(1'b0, ADDRESS_HASH_MIX, value, error, aborted, 1'b0, "core_reset HASH_MIX read as the reset ends");
     if (!aborted && !error)
@@ -1550,8 +1610,8 @@ module pme_tb;
     check_counters("core_reset segment 2");
 
     // Counter read cut by a 3 ns pulse between pclk edges while it crosses.
-    // The slave sees the core in reset two pclk edges after the next one, so
-    // the read may still complete, with the count before the reset or 0.
+    // The core may have answered it before the reset, so it ends with PSLVERR
+    // or with the count before the reset.
     count_before = bytes_since_clear;
     fork
       apb_transfer(1'b0, ADDRESS_COUNT_BYTES, 32'h0, value, error, aborted);
@@ -1564,8 +1624,8 @@ module pme_tb;
       end
     join
     $display("core_reset: counter read cut by a 3 ns pulse: PSLVERR %0d, data %08h", error, value);
-    if (aborted || (!error && value != count_before[31:0] && value != 0))
-      fail($sformatf("core_reset: counter read cut by a 3 ns pulse gave %08h (error %0d), expected PSLVERR, %08h or 0",
+    if (aborted || (!error && value != count_before[31:0]))
+      fail($sformatf("core_reset: counter read cut by a 3 ns pulse gave %08h (error %0d), expected PSLVERR or %08h",
                      value, error, count_before[31:0]));
     apb_transfer(1'b0, ADDRESS_COUNT_BYTES, 32'h0, value, error, aborted);
     $display("core_reset: CNT_BYTES read right after the pulse: PSLVERR %0d, data %08h", error, value);
@@ -1620,6 +1680,7 @@ module pme_tb;
     run_test_mode();
     run_short_pulse(4, 1'b1, 1'b1, "core_reset segment 4 in test mode (one reset edge)");
     run_short_pulse(6, 1'b0, 1'b1, "core_reset segment 6 in test mode (one reset edge)");
+    run_reset_window();
   endtask
 
   // rst_n pulse shorter than a clk period in mid-traffic, then segment
@@ -1974,13 +2035,18 @@ module pme_tb;
     judge_transfer(1'b0, ADDRESS_CTRL, value, error, aborted, 1'b1, "test mode CTRL read with rst_n low");
     apb_read(ADDRESS_STATUS, value, 1'b1, "test mode STATUS read with rst_n low");
 
-    // rst_n high again, the first access completes in the core
+    // rst_n high again. The view of the core still passes two pclk flops, so
+    // the first access is refused, and the first one after the view rises
+    // completes in the core.
     @(negedge clk);
     rst_n = 1'b1;
     apb_transfer(1'b0, ADDRESS_CTRL, 32'h0, value, error, aborted, 1'b1);
-    judge_transfer(1'b0, ADDRESS_CTRL, value, error, aborted, 1'b0, "test mode CTRL read as rst_n rises");
+    judge_transfer(1'b0, ADDRESS_CTRL, value, error, aborted, 1'b1, "test mode CTRL read as rst_n rises");
+    wait (view_up);
+    apb_transfer(1'b0, ADDRESS_CTRL, 32'h0, value, error, aborted, 1'b1);
+    judge_transfer(1'b0, ADDRESS_CTRL, value, error, aborted, 1'b0, "test mode CTRL read as the view rises");
     if (!aborted && !error)
-      judge_value(ADDRESS_CTRL, value, 32'h0, '1, "test mode CTRL read as rst_n rises");
+      judge_value(ADDRESS_CTRL, value, 32'h0, '1, "test mode CTRL read as the view rises");
     check_status(1'b1, 1'b0, "test mode after rst_n");
     check_counters("test mode after rst_n");
 
@@ -2007,6 +2073,145 @@ module pme_tb;
       @(posedge pclk);
     check_status(1'b1, 1'b0, "functional mode after test mode");
     check_counters("functional mode after test mode");
+  endtask
+
+  // ==========================================================================
+  // Short core resets at a core access
+  // ==========================================================================
+
+  // One access whose setup phase starts 1 ns after a pclk edge, with an rst_n
+  // pulse start_ns after that edge. The task returns when the access has
+  // ended and RESET_SETTLE_PCLKS pclk edges have passed since rst_n rose, so
+  // the next access begins after the window in which it may be refused.
+  task automatic pulse_at_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                 input real start_ns, input real width_ns, output logic [31:0] read_data,
+                                 output bit error, output real end_ns, input string label);
+    bit  aborted;
+    real edge_ns;
+
+    @(posedge pclk);
+    edge_ns = $realtime;
+    fork
+      begin
+        #1.0;
+        apb_transfer(write, address, write_data, read_data, error, aborted, 1'b1);
+        end_ns = $realtime - edge_ns;
+      end
+      begin
+        #(start_ns);
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+        repeat (RESET_SETTLE_PCLKS)
+          @(posedge pclk);
+      end
+    join
+    if (aborted)
+      fail($sformatf("%s: %s of %03h did not complete", label, access_name(write), address));
+  endtask
+
+  // A CLEAR whose setup phase holds a short rst_n pulse may end with PSLVERR.
+  // A displacement write or a CTRL write after the window must take effect
+  // and end on its own answer.
+  task automatic clear_cut_in_setup(input real start_ns, input real width_ns, input bit control, input int trial,
+                                    output bit error);
+    logic [31:0] unused;
+    logic [31:0] row;
+    real         end_ns;
+    string       label;
+
+    label = $sformatf("reset_window CLEAR with a %0.2f ns pulse at %0.2f ns", width_ns, start_ns);
+    pulse_at_access(1'b1, ADDRESS_TABLE_COMMAND, 32'h3000_0000, start_ns, width_ns, unused, error, end_ns, label);
+    if (error)
+      forget_table_command(32'h3000_0000);
+    else
+      apply_table_command(32'h3000_0000);
+
+    // Each trial writes another row value, so that a row left from an
+    // earlier trial cannot pass for this one.
+    if (control) begin
+      apb_write_check(ADDRESS_CTRL, 32'h1, 1'b0, {label, ", CTRL write of 1"});
+      apb_read_check(ADDRESS_CTRL, 32'h1, '1, {label, ", CTRL"});
+      apb_write_check(ADDRESS_CTRL, 32'h0, 1'b0, {label, ", CTRL write of 0"});
+    end else begin
+      row = 32'h0010_0007 | (32'(trial & 8'hff) << 8);
+      apb_write_check(ADDRESS_TABLE_DATA, row, 1'b0, {label, ", TBL_DATA0"});
+      apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b1, TABLE_DISPLACEMENT, 7), 1'b0,
+                      {label, ", displacement write"});
+      apb_write_check(ADDRESS_TABLE_DATA, 32'hc0de_0007, 1'b0, {label, ", TBL_DATA0 marker"});
+      apb_write_check(ADDRESS_TABLE_COMMAND, table_command(1'b0, TABLE_DISPLACEMENT, 7), 1'b0,
+                      {label, ", displacement read"});
+      apb_read_check(ADDRESS_TABLE_DATA, row, '1, {label, ", displacement row 7"});
+    end
+  endtask
+
+  // CLEAR cut in its setup phase, and a HASH_MIX read whose answer the
+  // slave captures 4.6 to 5.6 ns after a short pulse
+  task automatic run_reset_window();
+    // Pulse times are given from a pclk edge. Every edge of rst_n falls
+    // between clk edges, so that no outcome depends on the order in which the
+    // simulator takes two events of one time step.
+    real         starts  [6] = '{3.0, 4.0, 5.5, 6.5, 7.25, 8.0};
+    real         widths  [3] = '{0.2, 0.4, 0.6};
+    real         befores [6] = '{4.6, 4.8, 5.0, 5.3, 5.45, 5.6};
+    real         answer_ns;
+    real         end_ns;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    int          trial;
+    int          refused;
+    real         edge_ns;
+
+    apb_write_check(ADDRESS_CTRL, 32'h0, 1'b0, "reset_window CTRL write of 0");
+    check_status(1'b1, 1'b0, "reset_window");
+
+    // CLEAR cuts
+    trial   = 0;
+    refused = 0;
+    foreach (starts[start])
+      foreach (widths[width])
+        for (int control = 0; control < 2 && !stop_request; control++) begin
+          clear_cut_in_setup(starts[start], widths[width], control[0], trial, error);
+          trial++;
+          if (error)
+            refused++;
+        end
+    $display("reset_window: %0d CLEARs cut in their setup phase, %0d ended with PSLVERR", trial, refused);
+
+    // The slave captures the answer one pclk edge before the read ends, and a
+    // read without a pulse gives that edge.
+    apb_write_check(ADDRESS_HASH_MIX, 32'ha5, 1'b0, "reset_window HASH_MIX write");
+    @(posedge pclk);
+    edge_ns = $realtime;
+    #1.0;
+    apb_transfer(1'b0, ADDRESS_HASH_MIX, 32'h0, value, error, aborted, 1'b1);
+    answer_ns = $realtime - edge_ns;
+    judge_transfer(1'b0, ADDRESS_HASH_MIX, value, error, aborted, 1'b0, "reset_window HASH_MIX read");
+    if (!aborted && !error)
+      judge_value(ADDRESS_HASH_MIX, value, 32'ha5, '1, "reset_window HASH_MIX read");
+    $display("reset_window: HASH_MIX read ends %0.1f ns after the pclk edge before its setup phase", answer_ns);
+
+    // The view falls after the edge that ends the read, so the read must
+    // end without PSLVERR and with the value before the reset.
+    foreach (befores[step]) begin
+      string label;
+
+      if (stop_request)
+        break;
+      label = $sformatf("reset_window HASH_MIX read with a 0.2 ns pulse %0.2f ns before the capture", befores[step]);
+      apb_write_check(ADDRESS_HASH_MIX, 32'ha5, 1'b0, {label, ", write"});
+      pulse_at_access(1'b0, ADDRESS_HASH_MIX, 32'h0, answer_ns - 10.0 - befores[step], 0.2, value, error, end_ns,
+                      label);
+      judge_transfer(1'b0, ADDRESS_HASH_MIX, value, error, 1'b0, 1'b0, label);
+      if (!error)
+        judge_value(ADDRESS_HASH_MIX, value, 32'ha5, '1, label);
+      if (end_ns < answer_ns - 0.01 || end_ns > answer_ns + 0.01)
+        fail($sformatf("%s: the read ended %0.1f ns after the pclk edge before it, not %0.1f ns (bench timing)", label,
+                       end_ns, answer_ns));
+    end
+    apb_read_check(ADDRESS_HASH_MIX, 32'h0, '1, "reset_window HASH_MIX after the pulses");
+    apb_read_check(ADDRESS_CTRL, 32'h0, '1, "reset_window CTRL after the pulses");
   endtask
 
   // APB reset alone: mid-traffic, cutting a counter read, cutting a table write
@@ -2293,6 +2498,81 @@ module pme_tb;
     apb_read_check(ADDRESS_HASH_MIX, {24'h0, hash_mix_shadow}, '1, "tables HASH_MIX of the slot-mix set");
   endtask
 
+  // The ports are not judged in shift, so after the traffic the run fails
+  // only on an assertion of the RTL.
+  task automatic run_shift();
+    run_segment(1, READY_HIGH, "shift segment 1");
+
+    // both clocks at 100 MHz, then test_mode and scan_en
+    @(negedge clk);
+    checks_armed    = 1'b0;
+    clock_period_ns = SHIFT_PERIOD_NS;
+    repeat (2)
+      @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    $display("shift: test_mode and scan_en 1 at %0.3f ns, clk period %0.1f ns", $realtime, clock_period_ns);
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = 30'($urandom);
+    end
+    $display("shift: %0d clk cycles of %0.1f ns with test_mode and scan_en 1", SHIFT_CYCLES, clock_period_ns);
+  endtask
+
+  // Every pattern of the bank_load case gives one candidate a beat, so the
+  // load of a bank is the number of pattern rows written into it.
+  function automatic void bank_loads(output int loads [4]);
+    loads = '{default: 0};
+    for (int line = 0; line < apb_lines; line++) begin
+      logic [43:0] word;
+      word = apb_memory[line];
+      if ({word[43:34], 2'b00} == ADDRESS_TABLE_COMMAND && word[31] && word[29:28] == 2'(TABLE_PATTERN))
+        loads[word[9:8]]++;
+    end
+  endfunction
+
+  task automatic run_bank_load();
+    for (int segment = 1; segment <= BANK_LOAD_SEGMENTS; segment++) begin
+      int     loads [4];
+      int     largest;
+      int     needed;
+      int     beats;
+      longint start;
+      string  label;
+
+      label = $sformatf("bank_load segment %0d", segment);
+      run_segment(segment, READY_HIGH, label);
+      bank_loads(loads);
+      largest = 0;
+      foreach (loads[bank])
+        if (loads[bank] > largest)
+          largest = loads[bank];
+      if (largest == 0 || stream_beats <= BANK_LOAD_WARM_UP) begin
+        fail($sformatf("%s: %0d pattern rows and %0d beats leave nothing to measure (model)", label, largest,
+                       stream_beats));
+        continue;
+      end
+
+      // beats accepted in the window
+      start = accept_cycle[BANK_LOAD_WARM_UP];
+      if (accept_cycle[stream_beats - 1] < start + BANK_LOAD_CYCLES)
+        fail($sformatf("%s: the stream ends %0d cycles into the window of %0d (model)", label,
+                       accept_cycle[stream_beats - 1] - start, BANK_LOAD_CYCLES));
+      beats = 0;
+      while (BANK_LOAD_WARM_UP + beats < stream_beats
+             && accept_cycle[BANK_LOAD_WARM_UP + beats] < start + BANK_LOAD_CYCLES)
+        beats++;
+      needed = BANK_LOAD_CYCLES / largest - BANK_LOAD_SLACK;
+      $display("%s: bank loads %0d %0d %0d %0d, %0d beats in %0d cycles from beat %0d, %0.4f beats a cycle, %0.4f expected",
+               label, loads[0], loads[1], loads[2], loads[3], beats, BANK_LOAD_CYCLES, BANK_LOAD_WARM_UP,
+               real'(beats) / real'(BANK_LOAD_CYCLES), 1.0 / real'(largest));
+      if (beats < needed)
+        fail($sformatf("%s: %0d beats in %0d cycles, below %0d for one beat every %0d cycles", label, beats,
+                       BANK_LOAD_CYCLES, needed, largest));
+    end
+  endtask
+
   // ==========================================================================
   // Sequence and verdict
   // ==========================================================================
@@ -2327,15 +2607,26 @@ module pme_tb;
       "workload":   run_workload();
       "floor":      run_floor();
       "latency":    run_latency();
-      "rate":       run_rate();
+      "rate": begin
+        run_rate();
+        case_folder = "tests/cases/bank_load/";
+        run_bank_load();
+      end
       "order":      run_order();
       "age":        run_age();
       "stall":      run_stall();
       "packets":    run_packets();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
-      "tables":     run_tables();
+      "tables": begin
+        run_tables();
+        case_folder = "tests/cases/shift/";
+        run_shift();
+      end
       "random":     run_random();
+      "reset_window": run_reset_window();
+      "shift":      run_shift();
+      "bank_load":  run_bank_load();
       default:      fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_run();

@@ -23,6 +23,10 @@ from pme_tables import (LoadError, after_core_reset, build_tables, image_from_wr
                         search_group_hash, split_groups)
 
 
+# case folders written by hand rather than by gen_cases.py
+HAND_WRITTEN = {"sdc"}
+
+
 def engine_for(patterns):
     tables = build_tables(patterns)
     return tables, Engine(image_from_writes(load_sequence(tables.image)))
@@ -447,7 +451,8 @@ class CasesTest(unittest.TestCase):
         with tempfile.TemporaryDirectory() as scratch:
             gen_cases.write_all(scratch)
             names = sorted(os.listdir(scratch))
-            self.assertEqual(names, sorted(n for n in os.listdir(cases) if os.path.isdir(os.path.join(cases, n))))
+            written = [n for n in os.listdir(cases) if os.path.isdir(os.path.join(cases, n)) and n not in HAND_WRITTEN]
+            self.assertEqual(names, sorted(written))
             for name in names:
                 fresh = os.path.join(scratch, name)
                 committed = os.path.join(cases, name)
