@@ -168,11 +168,11 @@ The slave follows APB3 with pready and pslverr, and without pprot or pstrb, so
 a write sets the whole register. Registers are 32-bit words, and
 ``apb_paddr[1:0]`` is ignored. Local registers (ID and TBL_DATA0 to 7), reads
 of TBL_CMD and all errors for an unmapped offset or a write to a read-only
-register complete with no wait state. Reads of CTRL, STATUS and the counters,
-and writes of CTRL and TBL_CMD, cross to clk and hold pready low for
-a number of wait states that is not specified. A CLEAR holds it for about 256
-clk cycles more. apb_prdata is significant only on a read that completes
-without error. psel must stay low while presetn is low.
+register complete with no wait state. Reads and writes of CTRL and HASH_MIX,
+reads of STATUS and the counters, and writes of TBL_CMD cross to clk and hold
+pready low for a number of wait states that is not specified. A CLEAR holds
+it for about 256 clk cycles more. apb_prdata is significant only on a read
+that completes without error. psel must stay low while presetn is low.
 
 6.2 Register map
 ----------------
@@ -352,6 +352,14 @@ kcycle, as long as all of the following hold on average:
   record a beat,
 - packets are two beats (3 bytes) or longer.
 
+This condition is narrower than the requirement, which keeps 2 bytes per
+cycle unless most lookups pass their fingerprint. The rate falls as soon as
+one bank receives two candidates in a beat, although fewer than half of the
+lookups pass: two candidates a beat on each of two banks (four of the eight
+lookups) give 0.5 beats a cycle, 1,000 bytes per kcycle, and three on one
+bank (three of eight) give 0.333 beats a cycle, 667 bytes per kcycle. The
+design's README lists this as a miss.
+
 Otherwise the slowest of these sets the rate. A beat takes as many cycles as
 the largest number of candidates for one bank, so the floor, with all eight
 lookups of every beat on one bank, is 250 bytes per kcycle. Back-to-back packets
@@ -380,18 +388,29 @@ record. The core leaves reset four clk edges after rst_n rises, with
 CTRL.ENABLE 0 and HASH_MIX 0, so s_axis_tready stays low until CTRL.ENABLE
 is written 1. The next beat starts a new packet.
 
-The APB slave sees the core reset on pclk in the same way, from the second
-pclk edge after rst_n falls. From then on, local registers work normally, each
-access to a core register completes with PSLVERR, and an access in progress
-ends with PSLVERR. A core access that ends before that edge completes
-normally. A core access that begins within four pclk edges after rst_n rises
-may still end with PSLVERR, and later ones complete normally.
+The APB slave sees the core reset through a ready level of the core, which
+falls with the core reset at edge k + 2. It rises again once the core is out
+of reset and has seen the request low and the slave's view of the level low,
+so the core and the slave see every core reset, however short, as one event.
+The slave samples the level through two pclk flops, so its view falls at the
+second or third pclk edge after rst_n falls. While the view is low, local
+registers work normally, each access to a core register completes at once
+with PSLVERR, and an access in progress ends with PSLVERR. A core access that
+ends before the view falls completes normally. A core access whose request
+was raised while the view was still high but the core was already in reset is
+not performed. It holds pready low until the view falls and then ends with
+PSLVERR. After a reset the view rises by the third pclk edge after rst_n
+rises, or by the fifth after a pulse shorter than a pclk period. A core
+access that begins within five pclk edges after rst_n rises may therefore
+still end with PSLVERR (six at clk rates below 1.0 GHz), and later ones
+complete normally. An access that completes without error was performed and
+carries its own response.
 
-When presetn falls, an APB transfer may still complete at pclk edges k and
-k + 1. apb_pready is low after edge k + 1, and the slave and TBL_DATA are
-reset at edge k + 2. Traffic, CTRL, HASH_MIX, the counters and the tables are
-unaffected. After presetn rises, pready stays low for four pclk edges, so an
-access started in the first pclk cycle waits and then completes. TBL_DATA
+psel is low while presetn is low (section 6.1), so no transfer completes
+after presetn falls. apb_pready is low after edge k + 1, and the slave and
+TBL_DATA are reset at edge k + 2. Traffic, CTRL, HASH_MIX, the counters and
+the tables are unaffected. After presetn rises, pready stays low for four pclk
+edges, so an access started in the first pclk cycle waits and then completes. TBL_DATA
 reads 0. A core access waits until any handshake left from before the reset
 has ended.
 
@@ -424,9 +443,9 @@ below, or the order is stated to be free.
    * - Several candidates of one beat on one bank
      - Granted in any order. The record order does not depend on it.
    * - Core reset and an APB access
-     - Core register accesses end with PSLVERR from the second pclk edge
-       after rst_n falls until up to four pclk edges after it rises. A command cut may or may not have
-       taken effect. A displacement or key write changes both copies or
+     - Core register accesses end with PSLVERR from the second or third pclk
+       edge after rst_n falls until up to five pclk edges after it rises
+       (section 9). A command cut may or may not have taken effect. A displacement or key write changes both copies or
        neither, a pattern write changes the whole row or nothing, and a CLEAR
        may leave some rows cleared. Local registers are unaffected.
    * - presetn and a command in flight
@@ -451,9 +470,9 @@ below, or the order is stated to be free.
      - End-of-packet records wait like hit records, in order and never
        dropped. The ingress stops when the end-of-packet FIFO of eight
        entries has no room for the beats in flight, and 126 beats after the
-       oldest hit or end-of-packet entry not yet packed into a record. A
-       record already in the output register leaves first, so it no longer
-       holds the ingress back.
+       oldest hit or end-of-packet entry not yet released (Eunice-PME
+       Specification, section 6.1, rule 6). Hits and records already
+       released leave first, so they no longer hold the ingress back.
    * - Core reset and m_axis backpressure
      - A record on offer is withdrawn and lost.
    * - STATUS read and the pipeline draining

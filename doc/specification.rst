@@ -429,6 +429,11 @@ clk    ``clk``     1.0 GHz      100 MHz      all units but the APB slave
 pclk   ``pclk``    100 MHz      100 MHz      APB slave, asynchronous to clk
 =====  ==========  ===========  ===========  ===============================
 
+clk may run at any rate up to 1.0 GHz that is at least three times that of
+pclk, and pclk at up to 100 MHz, at any phase. Other rates are outside this
+specification. The ratio is set by the pattern write of section 7.3, which
+needs 6 core cycles within three pclk periods.
+
 7.2 Resets
 ----------
 
@@ -445,10 +450,9 @@ synthesis cannot merge them; every copy holds the same value in every
 cycle, and each drives only its own unit's registers, so no reset tree
 crosses the die within one cycle. With edge k the first edge after the reset port falls, the staged
 reset is low after edge k + 1 and the registers are reset at edge k + 2. The
-logic leaves reset four edges after the port rises. A third synchronizer,
-cleared by rst_n and staged on pclk, tells the APB slave that the core is in
-reset. It stays asserted until four pclk edges after rst_n rises, so a 3 ns
-pulse between pclk edges is still seen (R5).
+logic leaves reset four edges after the port rises. The APB slave sees the
+core reset only through the core's ready level (section 7.3), so a 3 ns
+pulse between pclk edges is seen by both sides as one reset (R5).
 
 Registers use a synchronous reset, because the kit's scan flops have no
 asynchronous reset. The reset is ORed into the enable of every clock gate whose
@@ -504,19 +508,39 @@ already raised runs to its end, and the APB side starts no new request until
 it sees the acknowledge low. A pattern write takes its 256 data bits straight
 from TBL_DATA, which presetn clears at edge k + 2 of section 7.2 at the
 earliest. That edge is at least three pclk periods (30 core cycles) after the
-request rose, and the core must finish with TBL_DATA within that time. About
-6 cycles are planned (two synchronizer flops, the decode, the command pulse
-and the bank write), so a command already raised always writes the staged
-data.
+request rose, and the core must finish with TBL_DATA within that time. It
+takes at most 6 cycles (two synchronizer flops with one more when the first
+misses the edge, the decode, the command pulse, the bank's issue and the bank
+write), so a command already raised always writes the staged data, also at
+the lowest clk rate of section 7.1 (9 core cycles).
 
-A core reset clears the request and ends the access with PSLVERR. In its first
-cycle after reset the core answers a request that is still high with an error
-and no table access, so the handshake cannot hang (R5).
+Both sides see a core reset through one level, core_ready, a clk flop of the
+register block. The core reset clears it. After the reset it is set at the
+first clk edge at which the request and the APB side's view of core_ready,
+each through two clk flops, read low, and it stays set until the next core
+reset. The core takes a request only while core_ready is set. The APB side
+samples core_ready through two pclk flops (``core_ready_sync``). While its
+view is low it clears the request, ends a core access in progress with
+PSLVERR, answers every core access at once with PSLVERR and raises no
+request. A request raised while the view was still high but the core was
+already in reset is not taken. It stays high until the view falls, and the
+access then ends with PSLVERR. So the core never runs a request that the APB
+side has dropped, and after a reset it takes no request until it has seen the
+request low (R5).
+
+The view falls at the second or third pclk edge after rst_n falls, and rises
+by the third pclk edge after rst_n rises at 1.0 GHz. After a pulse shorter
+than a pclk period, the view falls only after the core has left reset, and
+core_ready then waits for it, so the view rises by the fifth pclk edge after
+rst_n rises at 1.0 GHz, and by the sixth at the lowest clk rate of section
+7.1.
 
 The core reset leaves the response error and data as they are, and while in
 reset the core takes no request and captures no table row. The APB side may
 still finish an access on an acknowledge it synchronized before the reset, and
-it then reads the error and data of that one answer (R18).
+it then reads the error and data of that one answer (R18). The core changes
+the response only after it has taken a new request, which it does only once
+ready, so the answer that the APB side finishes on is one answer.
 
 7.4 Test
 --------
@@ -530,7 +554,7 @@ func    0              0            clk 1.0 GHz, pclk 100 MHz
 shift   1              1            clk and pclk 100 MHz
 ======  =============  ===========  ==================================================
 
-Every flop except the six reset synchronizer flops is a mux-D scan flop (SDFH),
+Every flop except the four reset synchronizer flops is a mux-D scan flop (SDFH),
 swapped in after synthesis, and the chains are stitched in layout. The RTL
 leaves ``scan_in`` unread and ties ``scan_out`` to 0. In test_mode the reset
 synchronizers are bypassed, so rst_n and presetn drive the synchronized resets
@@ -799,13 +823,20 @@ are derived and have not been measured.
 9.6 Merge backlog
 -----------------
 
-Rule 5 counts items, which are hit FIFO entries, end-of-packet entries, hits
-and end-of-packet records in the beat queue between release and packing, and
-records in the output stage (the m_axis register and its skid entry). An item
-is about one record, since a mask 2'b11 entry is one item for two hits. The
-status loaded at edge E counts the items after edge E - 2, and the beat it
-admits is accepted at edge E + 2 or later, so that beat's hits reach the hit
-FIFOs at edge E + 12 or later. With m_axis_tready high the merge takes at least
+Rule 5 counts items, which are the records that the hit FIFOs will give,
+end-of-packet entries, hits and end-of-packet records in the beat queue
+between release and packing, and records in the output stage (the m_axis
+register and its skid entry). A beat packs its hits into one record unless
+its first step is above 31 (Eunice-PME Interface, section 4.3), and such a
+step needs 16 beats without a hit before it in its packet. The hit FIFOs
+therefore count as the smaller of their verified entries and one for each
+beat from the oldest unreleased tag to the newest tag written into a FIFO
+that holds an entry, plus two, while that span is below 32 beats. When every
+lookup of every beat hits, the span bound counts one item a beat where the
+entries are eight. An item is at most one record, except a mask 2'b11 entry
+whose first step is above 31, which is one item for two records. The status loaded at edge E counts the items after edge
+E - 2, and the beat it admits is accepted at edge E + 2 or later, so that
+beat's hits reach the hit FIFOs at edge E + 12 or later. With m_axis_tready high the merge takes at least
 one item a cycle after one cycle of release and one of packing, so BACKLOG_LIMIT
 is the 14 cycles from E - 2 to E + 12 less those two, which is 12. The admitted
 beat's first record is then taken 13 cycles after the beat. Items that the

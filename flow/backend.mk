@@ -44,7 +44,7 @@ final_from_route: $(BUILD)/route.odb
 .PHONY: views
 views: $(BUILD)/views/pme_FF.lib
 
-$(BUILD)/views/pme_SS.lib: $(BUILD)/final.gds $(call stamped,flow/views.tcl)
+$(BUILD)/views/pme_SS.lib: $(BUILD)/final.gds $(call stamped,flow/views.tcl scripts/check_port_delays.py)
 	PME_CORNER=SS $(call RUN_STAGE,views)
 
 $(BUILD)/views/pme_FF.lib: $(BUILD)/views/pme_SS.lib

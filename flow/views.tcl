@@ -25,7 +25,16 @@ foreach macro $::env(PME_MACROS) {
 
 # ---- design and parasitics --------------------------------------------------
 read_db $build/final.odb
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/pme_$corner.spef
+read_spef $views/pme_$corner.spef
 
+# ---- constraints ------------------------------------------------------------
+# As in every stage after the tree, the clocks are propagated and the wires
+# extracted before the constraints are read, so that the port delays count
+# from the registers' mean clock arrival.
+#
 # write_timing_model counts the driving cell of the clock ports into every
 # arc of the model, which would make the block's outputs look later and its
 # hold at the next level better than flat timing finds. The clock ports get
@@ -38,19 +47,15 @@ proc set_driving_cell {args} {
     }
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/pme_$corner.spef
-read_spef $views/pme_$corner.spef
 
 # ---- views ------------------------------------------------------------------
 write_timing_model -library_name pme_$corner $views/pme_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef $views/pme.lef
     write_sdc $views/pme_func.sdc
+    exec python3 scripts/check_port_delays.py $views/pme_func.sdc >@ stdout
     file copy -force $build/final.v $views/pme.v
     file copy -force $build/final.gds $views/pme.gds
 }
