@@ -1338,11 +1338,19 @@ BANK_LOAD_SHAPES = ((0, 1, 2, 0, 1, 3, 0, 2),
                     (0, None, None, 1, 2, None, None, 0),
                     (0, 1, 2, 0, 2, 0, 0, 1))
 
+# Contention on bank 1 ends at a change from "AB" to "CD", after which lookup
+# 1 alone verifies on bank 0.
+BANK_LOAD_BUSY_BANKS = (None, None, None, None, None, 1, None, 1)
+BANK_LOAD_QUIET_BANKS = (None, 0, None, None, None, None, None, None)
+BANK_LOAD_CHANGE = 128
+BANK_LOAD_SETTLED = 192
 
-def bank_load_patterns(banks):
-    """A run of "AB" for each lookup that has a bank, ending in A at offset 0 and in B at offset 1."""
-    run = b"AB" * 17
-    rows = [BANK_LOAD_ROW] * 4
+
+def bank_load_patterns(banks, pair=b"AB", rows=None):
+    """A run of the pair for each lookup that has a bank, ending in its first byte at offset 0 and in its second at
+    offset 1."""
+    run = pair * 17
+    rows = rows if rows is not None else [BANK_LOAD_ROW] * 4
     patterns = {}
     lookups = {}
     for lookup, bank in enumerate(banks):
@@ -1380,7 +1388,40 @@ def case_bank_load():
         check(covered == list(range(31, 2 * beats)), "bank_load hits")
         check(len(segment.result.records) <= beats + 1, "bank_load records")
         case.info.append(("segment %d bank loads" % number, loads))
+    case_bank_load_quiet(case)
     return case
+
+
+def case_bank_load_quiet(case):
+    rows = [BANK_LOAD_ROW] * 4
+    busy, busy_lookups = bank_load_patterns(BANK_LOAD_BUSY_BANKS, b"AB", rows)
+    quiet, quiet_lookups = bank_load_patterns(BANK_LOAD_QUIET_BANKS, b"CD", rows)
+    patterns = {**busy, **quiet}
+    lookups = {**busy_lookups, **quiet_lookups}
+    tables = build_tables(patterns)
+    check(all(tables.groups[index] == lookup // 2 for index, lookup in lookups.items()), "bank_load groups")
+    check(tables.image.mix == [0] * 4, "bank_load set loads with mixing")
+    writes = load_sequence(tables.image)
+
+    # The quiet run goes at up to one beat a cycle, so the stream is sized
+    # for that rate to last the window.
+    beats = BANK_LOAD_WARM_UP + BANK_LOAD_CYCLES + BANK_LOAD_MARGIN
+    stream = b"AB" * BANK_LOAD_CHANGE + b"CD" * (beats - BANK_LOAD_CHANGE)
+    segment = case.segment(writes, packets_to_beats([stream]), image_from_writes(writes))
+    case.files["patterns%d.txt" % len(case.segments)] = pattern_listing(tables)
+
+    # two bank-1 candidates a beat before the change, one bank-0 candidate after it
+    candidates = segment.result.candidates
+    busy_wanted = sorted((lookup, index, 1 << (lookup % 2)) for index, lookup in busy_lookups.items())
+    quiet_wanted = sorted((lookup, index, 1 << (lookup % 2)) for index, lookup in quiet_lookups.items())
+    check(all(sorted(entries) == busy_wanted for entries in candidates[16:BANK_LOAD_CHANGE]), "bank_load busy entries")
+    check(all(sorted(entries) == quiet_wanted for entries in candidates[BANK_LOAD_CHANGE + 4:]),
+          "bank_load quiet entries")
+    first = 2 * BANK_LOAD_SETTLED
+    covered = [hit.byte_index for hit in segment.result.hits if hit.byte_index >= first]
+    check(covered == list(range(first + 1, 2 * beats, 2)), "bank_load quiet hits")
+    loads = [sum(1 for index in patterns if index >> 8 == bank) for bank in range(4)]
+    case.info.append(("segment %d bank loads" % len(case.segments), loads))
 
 
 CASES = [case_workload, case_floor, case_latency, case_rate, case_order, case_age, case_stall, case_packets,

@@ -40,10 +40,12 @@ module pme_tb;
   localparam int  BACKLOG_EDGES      = 14;
   localparam int  STATUS_TRIAL_DRAIN = 20;
   localparam real RUN_TIME_LIMIT_NS  = 30.0e6;
-  localparam int  BANK_LOAD_SEGMENTS = 3;
+  localparam int  BANK_LOAD_SEGMENTS = 4;
   localparam int  BANK_LOAD_WARM_UP  = 64;
   localparam int  BANK_LOAD_CYCLES   = 10000;
   localparam int  BANK_LOAD_SLACK    = 2;
+  localparam int  BANK_LOAD_QUIET    = 4;
+  localparam int  BANK_LOAD_SETTLED  = 192;
   localparam int  SHIFT_CYCLES       = 300;
   localparam real SHIFT_PERIOD_NS    = 10.0;
 
@@ -2532,6 +2534,18 @@ module pme_tb;
     end
   endfunction
 
+  // Clears the segment's longest hit once every record before the given beat
+  // has been taken, so that it covers the later beats only.
+  task automatic restart_hit_latency(input int segment, input int beat);
+    int record;
+    wait ((segment_open && segment_number == segment) || stop_request);
+    record = 0;
+    while (record < expect_records && expect_memory[record][31:0] < 32'(2 * beat))
+      record++;
+    wait (expect_next >= record || stop_request);
+    segment_hit_latency = -1;
+  endtask
+
   task automatic run_bank_load();
     for (int segment = 1; segment <= BANK_LOAD_SEGMENTS; segment++) begin
       int     loads [4];
@@ -2542,7 +2556,19 @@ module pme_tb;
       string  label;
 
       label = $sformatf("bank_load segment %0d", segment);
-      run_segment(segment, READY_HIGH, label);
+      fork
+        run_segment(segment, READY_HIGH, label);
+        if (segment == BANK_LOAD_QUIET)
+          restart_hit_latency(segment, BANK_LOAD_SETTLED);
+      join
+      if (segment == BANK_LOAD_QUIET) begin
+        $display("%s: longest hit %0d cycles from beat %0d", label, segment_hit_latency, BANK_LOAD_SETTLED);
+        if (segment_hit_latency < 0)
+          fail($sformatf("%s: no hit from beat %0d (model)", label, BANK_LOAD_SETTLED));
+        else if (segment_hit_latency > HIT_LATENCY_LIMIT)
+          fail($sformatf("%s: a hit from beat %0d took %0d cycles, above %0d", label, BANK_LOAD_SETTLED,
+                         segment_hit_latency, HIT_LATENCY_LIMIT));
+      end
       bank_loads(loads);
       largest = 0;
       foreach (loads[bank])
