@@ -219,6 +219,15 @@ once it is.
      - not reported
      - 4,024 router violations after round 6 of the reroute
      - 27,405 routed
+   * - `24 <24_reset_handshake.rst>`_
+     - 5f40977 [13]
+     - sign-off of the final views
+     - -275.9 at sign-off (SS)
+     - -30,320
+     - -4.1 ps at FF, 4 endpoints
+     - 216
+     - 49 markers; 871 router violations after round 6 of the reroute
+     - 26,871 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -260,3 +269,6 @@ with the stage scripts of the commit named, at 14 threads.
 
 [12] Run 23 ran the ECO on run 19's final database with the stage
 scripts of 3682d7b, at 14 threads.
+
+[13] Run 24 took the RTL of 5f40977 and the stage scripts of f1b3489,
+built from synthesis at 14 threads on a new machine.

@@ -5,17 +5,17 @@ pme,bench_hit_latency_cycles,13
 pme,bench_passthrough_latency_cycles,2
 pme,bench_traffic_end_ns,250473
 pme,bench_traffic_start_ns,233448
-pme,cell_area_um2,12225.5
-pme,core_area_um2,45207.5
-pme,die_area_um2,46156.7
-pme,excepted_endpoints,6798
+pme,cell_area_um2,12195.1
+pme,core_area_um2,45307.5
+pme,die_area_um2,46257.7
+pme,excepted_endpoints,6802
 pme,exceptions,13
-pme,hold_slack_ns,0.005711
+pme,hold_slack_ns,-0.004124
 pme,max_delays_ns,1
 pme,multicycles,3
 pme,period_ns,1
-pme,power_mw,120.675
-pme,setup_slack_ns,-0.471664
-pme,synth_cells,66420
-pme,timed_endpoints,69014
-pme,wire_length_um,1.22463e+06
+pme,power_mw,120.306
+pme,setup_slack_ns,-0.275922
+pme,synth_cells,66511
+pme,timed_endpoints,69255
+pme,wire_length_um,1.23169e+06
