@@ -83,7 +83,8 @@ setup, which no longer fails; clocks failed only on the pending row of port
 skew, which no longer fails. Both rows are gone from ``signoff/pending`` and
 a hold row is in. Run again with that list (``--only
 slack,clocks,electrical``, -j 4), slack and electrical read OPEN (36 of 39
-and 1 of 13 items passing, every miss on the list). Crossings pass with the
+and 1 of 13 items passing, every miss on the list) and clocks passes (16 of
+16). Crossings pass with the
 core ready level's two synchronizers.
 
 On the final views the scan flush passes (30 chains, 16,025 flops) and
