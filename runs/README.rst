@@ -228,6 +228,15 @@ once it is.
      - 216
      - 49 markers; 871 router violations after round 6 of the reroute
      - 26,871 routed
+   * - `25 <25_eco.rst>`_
+     - 3682d7b [14]
+     - kit-update ECO to the final views, ECO sign-off
+     - -1,137.6 at sign-off (SS, updated kit)
+     - -208,200
+     - -9.6 ps at FF, 12 endpoints
+     - not reported
+     - 52 markers; 508 router violations after round 6 of the reroute
+     - not reported
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -272,3 +281,7 @@ scripts of 3682d7b, at 14 threads.
 
 [13] Run 24 took the RTL of 5f40977 and the stage scripts of f1b3489,
 built from synthesis at 14 threads on a new machine.
+
+[14] Run 25 ran the ECO on run 24's final database with the stage scripts
+of 3682d7b (unchanged since), at 14 threads, through ``make eco`` and
+``make eco_signoff``.

@@ -132,6 +132,11 @@ from   = ["apb.request", "regs.acknowledge"]
 reason = "four-phase request and acknowledge of APB core accesses, two pme_sync flops each"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["regs.core_ready", "apb.core_ready_synchronizer.sync_out"]
+reason = "core ready level to the APB slave and the slave's view of it back to the core, two pme_sync flops each"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["apb.request_word", "apb.request_write", "apb.request_data", "apb.gen_data[*].stored"]
 reason = "command word, write data and TBL_DATA are held while the request is high"

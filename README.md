@@ -105,10 +105,15 @@ Open:
   them needs a placement change and a full run.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
-  reached its final views only on run 19's database (run 23,
-  `runs/23_eco.rst`), where its reroute of the changed nets left WNS
-  -3,064.3 ps and 4,024 router violations, and it is not signed off. It has
-  not been redone on run 24.
+  ran on run 24 (run 25, `runs/25_eco.rst`). It replaced all 12,374 banned
+  instances and `scripts/check_eco.tcl` passes (484 changed instances of
+  2,460 allowed; macros, pass-through flops and pins unchanged), but its
+  reroute of 20,396 changed nets took them round as in the post-route
+  stage: its repair read -111.0 ps in its own estimate and sign-off -1,137.6
+  ps at SS, with 508 router violations, 52 deck markers and 74 lvs shorts.
+  Its sign-off run ended SIGNOFF FAIL (22 pass); crossings failed for want
+  of the core ready entry in `signoff/pme_eco.toml`, added after the run
+  and not run again. The ECO is not signed off.
 - Throughput condition: narrower than the requirement's, as listed in the
   targets table. R12: back-to-back packets of one beat run at 57% of the
   full rate.
