@@ -47,8 +47,8 @@ power, ir, exceptions, constrained and sdc pass. Failing::
                  horizontal spacing 10, M5 2, V3 3, V4 1)
     lvs          74 shorts
     crossings    the core ready level's two synchronizers had no entry in
-                 signoff/pme_eco.toml; the entry is added after this run,
-                 and crossings was not run again
+                 signoff/pme_eco.toml; with the entry added, crossings
+                 alone (--only crossings) passes
 
     routing      28 of 32 rule items, 492 violations in sign-off's count
     record       runs/signoff.csv has no row for pme_eco (not run with
