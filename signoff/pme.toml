@@ -25,6 +25,12 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x256"
 
+# ---- own deck ---------------------------------------------------------------
+# The flow's deck drops M1 to M3 spacing markers that touch an edge of 36 nm
+# or less; this deck measures those gaps on the whole GDS.
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 # ---- modes ------------------------------------------------------------------
 [[mode]]
 name = "func"

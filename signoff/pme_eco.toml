@@ -34,6 +34,12 @@ rcx  = "$build/kit/rcx_patterns.rules"
 name = "FF"
 rcx  = "$build/kit/rcx_patterns.rules"
 
+# ---- own deck ---------------------------------------------------------------
+# The flow's deck drops M1 to M3 spacing markers that touch an edge of 36 nm
+# or less; this deck measures those gaps on the whole GDS.
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 # ---- frozen layout ----------------------------------------------------------
 # Banned cells are resized or split into an AND-OR and an inverter, and
 # repair adds buffers, all of which keep the logic. Macros, pass-through

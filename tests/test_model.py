@@ -24,7 +24,7 @@ from pme_tables import (LoadError, after_core_reset, build_tables, image_from_wr
 
 
 # case folders written by hand rather than by gen_cases.py
-HAND_WRITTEN = {"sdc"}
+HAND_WRITTEN = {"sdc", "short_edges"}
 
 
 def engine_for(patterns):
