@@ -65,11 +65,12 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 # again from the guides, which takes about an hour at 14 threads.
 legalise_changed $snapshot {}
 reroute_changed $snapshot $reports/post_route_congestion.rpt 1
-# The route ends after seven rounds (0 to 6): in run 18 they left 1,683
-# violations, 1,349 of them in the two bins that droute.tcl names, and the
-# last three rounds took off 2,593 in about 15 minutes. ROUTE_ROUNDS sets
-# another count.
-set route_rounds 6
+# This route is the one that the GDS carries. It runs until the router
+# finds no violation, or to the end of round 16: rounds 0 to 2 route every
+# net from the guides, and rounds 3 to 16 rip up and route again only the
+# nets around violations, at rising costs; round 17 would route every net
+# again without guides. ROUTE_ROUNDS sets another last round.
+set route_rounds 16
 if {[info exists ::env(ROUTE_ROUNDS)]} { set route_rounds $::env(ROUTE_ROUNDS) }
 route_and_fill $route_rounds post_route
 
