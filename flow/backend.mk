@@ -53,3 +53,9 @@ $(BUILD)/views/pme_FF.lib: $(BUILD)/views/pme_SS.lib
 # ---- scan flush ---------------------------------------------------------------
 scan_flush: $(BUILD)/final.gds
 	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_flush
+
+# Further detailed routing on the post-route database (a trial stage, not
+# part of make final): make route_cleanup NUM_CORES=N.
+.PHONY: route_cleanup
+route_cleanup: $(BUILD)/post_route.odb
+	$(call RUN_STAGE,route_cleanup)

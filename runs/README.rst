@@ -237,6 +237,15 @@ once it is.
      - not reported
      - 52 markers; 508 router violations after round 6 of the reroute
      - not reported
+   * - `26 <26_route_rounds.rst>`_
+     - 5f40977 [15]
+     - sign-off of the final database and GDS
+     - -334.6 at sign-off (SS)
+     - -47,660
+     - -6.5 ps at FF, 19 endpoints
+     - 195
+     - 4 markers and 7 short-edge gaps; 34 router violations after round 16 of the reroute
+     - 26,773 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -285,3 +294,6 @@ built from synthesis at 14 threads on a new machine.
 [14] Run 25 ran the ECO on run 24's final database with the stage scripts
 of 3682d7b (unchanged since), at 14 threads, through ``make eco`` and
 ``make eco_signoff``.
+
+[15] Run 26 took the RTL of 5f40977 and the stage scripts of d4959ee,
+built from synthesis at 14 threads on a new machine.

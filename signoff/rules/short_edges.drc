@@ -2,16 +2,17 @@
 # short_edges.drc : M1 to M3 gaps under 18 nm that touch a short edge
 # ============================================================================
 #
-# The design rule manual's wire spacing on M1, M2 and M3 is never below
-# 18 nm: 18 nm where both facing edges are over 36 nm long (M*.S.1), and
-# 25, 27 or 31 nm where one or both are shorter (M*.S.2 to M*.S.5). The
-# flow's deck, which sign-off runs, drops every M*.S.1 marker that touches
-# an edge of 36 nm or less, and its M*.S.2 marker for a long edge against a
-# short one is dropped as well, so a gap under 18 nm at a wire's end, a jog
-# or a via's landing reaches no report. This deck measures those gaps: every
-# pair of facing edges on one layer closer than 18 nm, of which at least one
-# is 36 nm or shorter. It runs in sign-off's drc check (decks.own) on the
-# whole GDS, and its markers are items own/short_edges/RULE.
+# The wire spacing rules on M1, M2 and M3, as the flow's deck states them,
+# are never below 18 nm: 18 nm where both facing edges are over 36 nm long
+# (M*.S.1), and 25, 27 or 31 nm where one or both are shorter (M*.S.2 to
+# M*.S.5). The flow's deck, which sign-off runs, drops every M*.S.1 marker
+# that touches an edge of 36 nm or less, and every M*.S.2 marker that
+# touches an edge over 36 nm, so a gap under 18 nm between a long edge and
+# a line end, a jog or a via landing reaches no report. This deck marks
+# every gap under 18 nm on one of these layers whose marker touches an edge
+# of 36 nm or less: the markers that the deck's M*.S.1 drops. It runs in
+# sign-off's drc check (decks.own) on the whole GDS, and its markers are
+# items own/short_edges/RULE.
 #
 # Run alone:
 #   klayout -b -r signoff/rules/short_edges.drc -rd input=X.gds -rd top_cell=TOP -rd report=X.lyrdb

@@ -10,43 +10,43 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 24](runs/24_final.png)
+![routed layout of run 26](runs/26_final.png)
 
-Routed layout of run 24 after its post-route repair and reroute: the four
+Routed layout of run 26 after its post-route repair and reroute: the four
 pattern banks along the north edge with the verify lanes in the channels
 their pins face, the key and displacement macros in the south band, the
-pass-through ranks in the edge columns. The route is not clean: 871 router
-violations after seven rounds.
+pass-through ranks in the edge columns. The route is not clean: 34 router
+violations after round 16, nearly all in one region of dense logic.
 
-The design is not signed off. Run 24's sign-off run (RTL of 5f40977)
-ended SIGNOFF FAIL with 22 checks passing: setup is missed by 275.9 ps at
-SS and met at TT and FF, hold is missed by 4.1 ps at FF on 4 endpoints, and
-routing, drc, lvs and slew are open. Shift-mode setup and port skew, open
-on run 19, are met. Every miss is listed in `signoff/pending`
-(`runs/24_reset_handshake.rst`).
+The design is not signed off. Run 26's sign-off run (RTL of 5f40977,
+stage scripts of d4959ee) ended SIGNOFF OPEN with 23 checks passing:
+setup is missed by 334.6 ps at SS and 59.1 ps at TT and met at FF, hold is
+missed by 6.5 ps at FF, 4.4 ps at SS and 1.9 ps at TT, and routing, drc,
+lvs, slew and capacitance are open. Every miss is listed in
+`signoff/pending` (`runs/26_route_rounds.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -275.9 ps at SS in func mode (576 endpoints, TNS -30.32 ns), met at TT (+7.4 ps) and FF (+158.1 ps); shift mode met (+90.5 ps at SS) | run 24, 5f40977 |
-| Hold at FF | met | missed: -4.1 ps at FF on 4 endpoints in both modes (`ingress.history` into `fanout.lane_history1`), met at SS (+10.2 ps) and TT (+11.5 ps) | run 24, 5f40977 |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -334.6 ps at SS in func mode (633 endpoints, TNS -47.66 ns) and -59.1 ps at TT (1 endpoint), met at FF (+101.0 ps); shift mode met (+29.8 ps at SS) | run 26, 5f40977 |
+| Hold at FF | met | missed: -6.5 ps at FF on 19 endpoints (`gen_bank[1].arbiter.table_is_write` into the bank 1 SRAM's write enable), -4.4 ps at SS and -1.9 ps at TT on one scan path (`scan_in[8]` into `merge.g_credit[2].count[3]`) | run 26, 5f40977 |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 337619e |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 337619e |
 | Throughput condition | 2 bytes per cycle unless most lookups pass their fingerprint | missed: the full rate holds only while no bank receives more than one candidate a beat; otherwise one beat per largest bank load, 0.5 beats a cycle (1,000 bytes per kcycle) with two candidates a beat on one bank and 0.333 (667) with three, although fewer than half of the lookups pass (interface section 8). Measured 0.3334, 0.5000 and 0.2500 beats a cycle for bank loads 3 2 2 1, 2 1 1 0 and 4 2 2 0 | bench `rate` (its `bank_load` part), CI at 337619e |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 337619e |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 337619e |
-| Outline | 1.6:1, 52% start | 271.94 x 170.10 um (1.599:1), 52.0% at the start, 58.9% final | run 24, 5f40977 |
-| SLVT share of instances | <= 25% | 5.1% (4,206 of 81,986 instances, `scripts/check_targets.tcl`) | run 24, 5f40977 |
-| Scan chains | <= 600 flops each | 30 chains, 317 to 544 flops, 16,025 of 16,025 scan flops chained; scan flush passes | run 24, 5f40977 |
-| Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 24, 5f40977 |
-| Static IR drop | <= 3% per rail | met: 2.63% worst rail, 16 um bumps on a 50 um pitch per rail | run 24, 5f40977 |
-| DRC | clean | open: 49 deck markers in 6 rule groups on 101 of 504 windows, sign-off's routing check 26 of 30 rule items failing (850 violations), lvs 101 shorts, none VDD to VSS | run 24, 5f40977 |
-| Cells | about 50,000, ceiling 100,000 | 66,531 synthesized from the RTL of 5f40977 (sign-off's count 66,511, 62,099 logic cells) | run 24, 5f40977 |
-| Port skew at SS | <= 50 ps from the mean | met: 46.1 ps | run 24, 5f40977 |
-| Clock slew at TT | <= 60 ps | met: 43.8 ps | run 24, 5f40977 |
-| Global route overflow | none | 216 (M6 100, M4 69, M2 32) | run 24, 5f40977 |
-| Detailed route | no violation | open: 871 router violations after round 6 of the post-route reroute of every net (its first route: 3,133 after round 4) | run 24, 5f40977 |
+| Outline | 1.6:1, 52% start | 271.94 x 170.10 um (1.599:1), 52.0% at the start, 58.6% final | run 26, 5f40977 |
+| SLVT share of instances | <= 25% | 4.5% (3,615 of 81,054 instances, `scripts/check_targets.tcl`) | run 26, 5f40977 |
+| Scan chains | <= 600 flops each | 30 chains, 317 to 544 flops, 16,025 of 16,025 scan flops chained; scan flush passes | run 26, 5f40977 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 26, 5f40977 |
+| Static IR drop | <= 3% per rail | met: 2.58% worst rail, 16 um bumps on a 50 um pitch per rail | run 26, 5f40977 |
+| DRC | clean | open: 4 deck markers on 101 of 504 windows (M4 bends and M4 vertical spacing), 4 M4 bends on another draw (`--seed 3`), 7 M2 and M3 gaps under 18 nm at short edges on the whole die (own deck), sign-off's routing check 11 of 15 rule items failing (28 violations), lvs 6 shorts, none VDD to VSS | run 26, 5f40977 |
+| Cells | about 50,000, ceiling 100,000 | 66,531 synthesized from the RTL of 5f40977 (sign-off's count 66,511, 62,099 logic cells) | run 26, 5f40977 |
+| Port skew at SS | <= 50 ps from the mean | met: 42.5 ps | run 26, 5f40977 |
+| Clock slew at TT | <= 60 ps | met: 42.7 ps | run 26, 5f40977 |
+| Global route overflow | none | 195 (M6 85, M4 59, M2 37) | run 26, 5f40977 |
+| Detailed route | no violation | open: 34 router violations after round 16 of the post-route reroute of every net, 23 of them beside one supply via stack column (its first route: 3,216 after round 4) | run 26, 5f40977 |
 
 ## What is closed and what is open
 
@@ -67,28 +67,41 @@ Closed: the RTL of every unit at full size passes all twelve bench runs, the
 mutation check (every mutant caught but 109, below), coverage (99% of lines
 and 98% of branches) and the four-state reset check on the synthesized
 netlist. Every finding of both design reviews (R1 to R18) has its fix and
-test, except R12. On run 24's final views, sign-off passes lock, design,
-bench, coverage, mutants, gate-level simulation, size, equivalence, rtl,
-structure, crossings, placement, macros, grid, power (120.3 mW at TT on the
-workload), ir, parasitics, corners, sdc, constrained, exceptions and goals,
-and port skew, clock slew, setup at TT and FF and setup in shift mode meet
-their limits. The scan flush (30 chains, 16,025 flops) and
+test, except R12. On run 26's final database and GDS, sign-off passes lock,
+design, bench, coverage, mutants, gate-level simulation, size, equivalence,
+rtl, structure, crossings, placement, macros, grid, power (120.1 mW at TT on
+the workload), ir, parasitics, corners, sdc, constrained, exceptions, clocks
+and goals, and port skew, clock slew, setup at FF and setup in shift mode
+meet their limits. The scan flush (30 chains, 16,025 flops) and
 `scripts/check_targets.tcl` pass on the same views. `make views` reads the
 constraints after the tree flag and the extraction, and its SDC names a
 reference register for all 2,474 port delays (`scripts/check_port_delays.py`;
 the order of da80ea2 gave none).
 
+The flow's DRC deck, which sign-off's drc check runs on a draw of a fifth
+of the die's windows, drops every M1 to M3 spacing marker that touches an
+edge of 36 nm or less, so a gap under 18 nm at a line end, a jog or a via
+landing is not reported as M*.S.1, and where the other edge is longer than
+36 nm no other rule of the deck reports it either. `signoff/rules/short_edges.drc` measures
+those gaps on the whole GDS and sign-off runs it in the same check
+(`decks.own`, items `own/short_edges/*`); `tests/test_short_edges.py` holds
+it to hand-written cases. The rest of the deck's rules are read on the
+drawn windows only (101 of 504 a draw).
+
 Open:
 
-- Setup at SS: -275.9 ps on 576 endpoints, the worst from
-  `gen_queue[0].queue.second_pointer[9]` to `watermark_unit.age_order[6]`.
-  The backlog count of rule 5 (5f40977) added a path of about 35 cells
-  from the hit FIFO tail tags through the search for the newest tag to
-  `merge.items_hits_q`, -150.7 ps at sign-off. Taking the newest tag from
-  the lanes' notices into a register of its own would leave a subtraction
-  and a compare on it; that change has not been made.
-- Hold at FF: -4.1 ps on 4 endpoints. No ECO on the routed database has
-  been run to repair them.
+- Setup: -334.6 ps at SS on 633 endpoints and -59.1 ps at TT on one, the
+  worst from `gen_queue[2].queue.head_valid` to the read gate enable of
+  bank 1's lane; run 24, whose reroute ended after round 6, read -275.9 ps
+  at SS and met TT. The backlog count of rule 5 (5f40977) added a path of
+  about 35 cells from the hit FIFO tail tags through the search for the
+  newest tag to `merge.items_hits_q` (-150.7 ps at sign-off in run 24).
+  Taking the newest tag from the lanes' notices into a register of its own
+  would leave a subtraction and a compare on it; that change has not been
+  made.
+- Hold: -6.5 ps at FF on 19 endpoints, and -4.4 ps at SS and -1.9 ps at TT
+  on one scan path. No ECO on the routed database has been run to repair
+  them.
 - Post-route reroute: the post-route stage's repair read -87.0 ps in its
   own estimate, and the reroute of every net after it left -275.9 ps. The
   incremental global route counts every detailed wire as used tracks and
@@ -98,14 +111,20 @@ Open:
   `runs/21_released_tracks.rst`, `runs/22_changed_nets_only.rst`); their
   scripts stand at 57ec6e3, 4651d4c and 3e027b0 and are not in the flow,
   nor is the move of late port registers' clock pins tried in run 21.
-- Routing, drc and lvs: 871 router violations after the reroute, 49 deck
-  markers, 101 shorts traced by lvs, 1,052 slew pins and 5 capacitance pins
-  at SS. The densest violations lie where the candidate queue entries and
-  the merge's age matrix are packed (`runs/19_tree_balance.rst`); curing
-  them needs a placement change and a full run.
+- Routing, drc and lvs: the post-route route runs to round 16 and left 34
+  router violations, which give 4 deck markers on the windows read, 7
+  short-edge gaps from the own deck, 6 shorts traced by lvs and 28
+  violations in sign-off's routing check; 1,154 slew pins and 1
+  capacitance pin at SS. 23 of the 34 lie beside the supply via stack
+  column under the M5 strap at x = 71.58 um, among the candidate queue
+  entries, and 7 at x = 77 to 82 um, y = 73 to 81 um; curing them needs a
+  placement or supply change there and a full run. A further router run on
+  the post-route database (`make route_cleanup`, not part of `make final`)
+  was stopped halfway through its first round and is not judged. The ECO's
+  route (`flow/eco.tcl`) still ends after round 6.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
-  ran on run 24 (run 25, `runs/25_eco.rst`). It replaced all 12,374 banned
+  ran on run 24's layout (run 25, `runs/25_eco.rst`), not on run 26's. It replaced all 12,374 banned
   instances and `scripts/check_eco.tcl` passes (484 changed instances of
   2,460 allowed; macros, pass-through flops and pins unchanged), but its
   reroute of 20,396 changed nets took them round as in the post-route
@@ -154,6 +173,8 @@ checks it; `make cts`, `make global_route`, `make route`, `make post_route` (rep
 everything and runs the full sign-off with the project's own scripts
 (`scripts/check_targets.tcl`, the scan flush and the reset check).
 `make congestion` routes a placed design globally to judge its congestion.
+`make route_cleanup` runs the router again on the post-route database (a
+trial stage, not part of `make final`).
 `make eco` builds the kit update and runs the ECO on the final database, and
 `make eco_signoff` signs it off with `signoff/pme_eco.toml` and
 `scripts/check_eco.tcl`.
@@ -168,6 +189,6 @@ everything and runs the full sign-off with the project's own scripts
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
 | `scripts/` | own checks of targets that `signoff` does not measure |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the own deck (`rules/`) and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
