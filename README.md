@@ -102,8 +102,9 @@ Open:
 - Hold: -6.5 ps at FF on 19 endpoints, and -4.4 ps at SS and -1.9 ps at TT
   on one scan path. No ECO on the routed database has been run to repair
   them.
-- Post-route reroute: the post-route stage's repair read -87.0 ps in its
-  own estimate, and the reroute of every net after it left -275.9 ps. The
+- Post-route reroute: in run 26 the post-route stage's repair read -88.3
+  ps in its own estimate, and the reroute of every net after it left
+  -334.6 ps at sign-off. The
   incremental global route counts every detailed wire as used tracks and
   frees a changed net's tracks only when it destroys that wire itself, so
   the nets the repair changed go round. Three other reroutes tried on run
