@@ -2,13 +2,14 @@
 # backend.mk : scan stitching, clock tree, routing and final views
 # ============================================================================
 
-.PHONY: stitch cts global_route route post_route final scan_flush
+.PHONY: stitch cts global_route route post_route route_repair final scan_flush
 
 stitch: $(BUILD)/stitch.odb
 cts:    $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route:  $(BUILD)/route.odb
 post_route: $(BUILD)/post_route.odb
+route_repair: $(BUILD)/route_repair.odb
 final:  $(BUILD)/final.gds
 
 $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call stamped,flow/scan_stitch.tcl $(STAGE_COMMON))
@@ -25,11 +26,16 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb $(call stamped,flow/route.tcl flow/l
 $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call stamped,flow/droute.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,droute)
 
-# Repair on extracted wires, with only the changed nets routed again.
+# Repair on the route stage's extracted wires, then every net routed again.
 $(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,post_route)
 
-$(BUILD)/final.gds: $(BUILD)/post_route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
+# Repair on the extraction of the post-route stage's route, with only the
+# changed nets and those of its router violations routed again.
+$(BUILD)/route_repair.odb: $(BUILD)/post_route.odb $(call stamped,flow/route_repair.tcl flow/repair_routed.tcl flow/incremental.tcl flow/clock_balance.tcl $(STAGE_COMMON))
+	$(call RUN_STAGE,route_repair)
+
+$(BUILD)/final.gds: $(BUILD)/route_repair.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,final)
 
 # Final views straight from the detailed route, without the post-route

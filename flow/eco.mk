@@ -25,13 +25,13 @@ $(ECO_KIT)/banned_cells.txt: $(call stamped,scripts/kit_update.py) | $(ECO_BUILD
 # ---- ECO and final views ----------------------------------------------------
 # BUILD is private to these targets, so the frozen stages that they depend on
 # keep their own folder.
-$(ECO_BUILD)/post_route.odb: private BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/post_route.odb: $(BUILD)/final.gds $(ECO_KIT)/banned_cells.txt \
-                        $(call stamped,flow/eco.tcl flow/incremental.tcl $(STAGE_COMMON)) | $(ECO_BUILD)
+$(ECO_BUILD)/route_repair.odb: private BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/route_repair.odb: $(BUILD)/final.gds $(ECO_KIT)/banned_cells.txt \
+                        $(call stamped,flow/eco.tcl flow/incremental.tcl flow/repair_routed.tcl $(STAGE_COMMON)) | $(ECO_BUILD)
 	ECO_START=$(ECO_START) $(call RUN_STAGE,eco)
 
 $(ECO_BUILD)/final.gds: private BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/post_route.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/route_repair.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,final)
 
 # ---- sign-off ---------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
+source [file join [file dirname [info script]] repair_routed.tcl]
 define_corner_scenes
 
 # ---- updated kit ------------------------------------------------------------
@@ -147,17 +148,25 @@ legalise_changed $snapshot $replaced
 reroute_changed $snapshot $reports/eco_congestion.rpt 1
 
 # ---- detailed route ---------------------------------------------------------
-# The route ends after seven rounds (0 to 6), as in post_route.tcl, where
-# they took about 40 minutes at 14 threads. ECO_ROUTE_ROUNDS sets another
-# count.
+# The route ends after seven rounds (0 to 6), which took about 40 minutes at
+# 14 threads in post_route.tcl; the repair passes below route again the nets
+# of the violations that it leaves. ECO_ROUTE_ROUNDS sets another count.
 set route_rounds 6
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} { set route_rounds $::env(ECO_ROUTE_ROUNDS) }
 route_and_fill $route_rounds eco_route
 
 save_stage post_route
 
+# ---- repair on the ECO's route ----------------------------------------------
+# As in route_repair.tcl: repair on the extraction of this route, with only
+# the changed nets and those of its router violations routed again, within
+# the same bound on buffers.
+repair_passes $build/post_route.odb $kit/rcx_patterns.rules $reports/eco_route_drc.rpt 2 \
+    [dict create constrain constrain_eco dont_use [get_lib_cells -quiet $banned] \
+        repair_args {-max_buffer_percent 1}]
+
 # ---- timing at the updated RC -----------------------------------------------
-extract_spef $build/post_route.odb $kit/rcx_patterns.rules $build/eco_final.spef
+extract_spef $build/route_repair.odb $kit/rcx_patterns.rules $build/eco_final.spef
 report_repair_timing eco_final
 report_design_area
 report_cell_usage

@@ -4,13 +4,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-# The final views come from the post-route repair. FINAL_FROM=route takes
-# them straight from the detailed route instead, for a layout whose repair
-# has not run; such a run says so in its record.
-set source_stage post_route
+# The final views come from the repair on the last route (route_repair).
+# FINAL_FROM=post_route or route takes them from an earlier stage instead,
+# for a layout whose later stages have not run; such a run says so in its
+# record.
+set source_stage route_repair
 if {[info exists ::env(FINAL_FROM)]} { set source_stage $::env(FINAL_FROM) }
-if {$source_stage ni {post_route route}} {
-    utl::error FLW 70 "FINAL_FROM must be post_route or route, not $source_stage"
+if {$source_stage ni {route_repair post_route route}} {
+    utl::error FLW 70 "FINAL_FROM must be route_repair, post_route or route, not $source_stage"
 }
 puts "final views from $source_stage.odb"
 open_stage $source_stage
