@@ -148,25 +148,29 @@ legalise_changed $snapshot $replaced
 reroute_changed $snapshot $reports/eco_congestion.rpt 1
 
 # ---- detailed route ---------------------------------------------------------
-# The route ends after seven rounds (0 to 6), which took about 40 minutes at
-# 14 threads in post_route.tcl; the repair passes below route again the nets
-# of the violations that it leaves. ECO_ROUTE_ROUNDS sets another count.
-set route_rounds 6
+# As in post_route.tcl, the route runs until the router finds no violation,
+# or to the end of round 16. ECO_ROUTE_ROUNDS sets another last round.
+set route_rounds 16
 if {[info exists ::env(ECO_ROUTE_ROUNDS)]} { set route_rounds $::env(ECO_ROUTE_ROUNDS) }
 route_and_fill $route_rounds eco_route
 
 save_stage post_route
 
 # ---- repair on the ECO's route ----------------------------------------------
-# As in route_repair.tcl: repair on the extraction of this route, with only
-# the changed nets and those of its router violations routed again, within
-# the same bound on buffers.
-repair_passes $build/post_route.odb $kit/rcx_patterns.rules $reports/eco_route_drc.rpt 2 \
-    [dict create constrain constrain_eco dont_use [get_lib_cells -quiet $banned] \
-        repair_args {-max_buffer_percent 1}]
+# As in route_repair.tcl, on the extraction of this route at the updated
+# RC, within the same bound on buffers.
+extract_spef $build/post_route.odb $kit/rcx_patterns.rules $build/eco_repair_start.spef
+constrain_eco
+read_spef_scenes $build/eco_repair_start.spef
+set_port_hold_margin 15
+report_repair_timing eco_repair_start
+repair_on_route eco_repair $route_rounds {-max_buffer_percent 1}
+save_stage route_repair
 
 # ---- timing at the updated RC -----------------------------------------------
 extract_spef $build/route_repair.odb $kit/rcx_patterns.rules $build/eco_final.spef
+constrain_eco
+read_spef_scenes $build/eco_final.spef
 report_repair_timing eco_final
 report_design_area
 report_cell_usage

@@ -1,37 +1,23 @@
 # ============================================================================
-# repair_routed.tcl : timing repair on the extraction of the last route,
-# with only the changed nets routed again
+# repair_routed.tcl : timing repair on the extraction of a routed database
 # ============================================================================
 #
-# Sourced after common.tcl and incremental.tcl. The database open in the
-# session must be the one saved at $odb, so that the extraction (a child
-# session) reads the wires that the session holds.
+# Sourced after common.tcl and incremental.tcl.
 
-# Nets named in a detailed-route violation report, supply nets left out.
-proc violation_nets {report} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    if {![file exists $report]} {
-        utl::error FLW 90 "no router violation report $report"
-    }
-    set file [open $report]
-    set text [read $file]
-    close $file
-    # The report escapes brackets; the clock tree's net names hold the
-    # escapes themselves.
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set name [string map {\\ ""} $name]
-            set net [$block findNet $name]
-        }
-        if {$net eq "NULL"} {
-            utl::error FLW 91 "router violation names net $name, which the database lacks"
-        }
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets $name $net
-    }
-    return [dict values $nets]
+# ---- repaired cells and nets ------------------------------------------------
+# A cell that keeps its place and whose master differs at most in the
+# threshold voltage (the suffix _ASAP7_75t_L, _R or _SL).
+proc vt_stem {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master "" stem
+    return $stem
+}
+
+proc kept_in_place {places inst} {
+    set name [$inst getName]
+    if {![dict exists $places $name]} { return 0 }
+    set before [dict get $places $name]
+    set now    [cell_place $inst]
+    return [expr {[vt_stem [lindex $before 0]] eq [vt_stem [lindex $now 0]] && [lrange $before 1 end] eq [lrange $now 1 end]}]
 }
 
 # The nets of pins that an error of the router names (inst/pin), in the
@@ -55,22 +41,6 @@ proc error_pin_nets {messages} {
         }
     }
     return [dict values $nets]
-}
-
-# A cell that keeps its place and whose master differs at most in the
-# threshold voltage (the suffix _ASAP7_75t_L, _R or _SL) has the same
-# outline and pins, so it needs neither legalisation nor new wires.
-proc vt_stem {master} {
-    regsub {_ASAP7_75t_[A-Z]+$} $master "" stem
-    return $stem
-}
-
-proc kept_in_place {places inst} {
-    set name [$inst getName]
-    if {![dict exists $places $name]} { return 0 }
-    set before [dict get $places $name]
-    set now    [cell_place $inst]
-    return [expr {[vt_stem [lindex $before 0]] eq [vt_stem [lindex $now 0]] && [lrange $before 1 end] eq [lrange $now 1 end]}]
 }
 
 # Legalisation of new and resized cells beside locked ones, as
@@ -164,145 +134,50 @@ proc route_unrouted {rounds label} {
     place_fill
 }
 
-# One repair on the extraction of the routed database saved at odb, open in
-# this session: electrical, setup and hold repair, legalisation of the new
-# and changed cells, and a detailed route of the nets whose pins changed or
-# moved and of the nets that the last route's violation report names. The
-# rest of the wires stay as they are. Returns the number of cells that the
-# repair added or changed. Options: constrain, the command that reads the
-# constraints (constrain_design); dont_use, cells barred beside the flow's
-# list; repair_args, further arguments of repair_timing.
-proc repair_routed {odb rules label violation_report rounds {options {}}} {
+# ---- repair on a route ------------------------------------------------------
+# Repair on the extraction read in this session of the routed database open
+# in it. Setup is repaired by threshold-voltage swaps alone (repair_timing's
+# vt_swap move), which keep every outline and pin, so that no long net is
+# routed again: a repair that also buffered and resized left 536 nets to
+# route on run 26's post-route route, and the router stayed at 4,761
+# violations (3739be0). The hold buffers are left as they are during it,
+# since the move also swaps HB4xp67 for the faster BUFx4 of its footprint.
+# Hold is then repaired with buffers, whose nets are short (155 nets, none
+# over 11.5 um of half perimeter, on run 26's route). The new cells are
+# legalised, their nets and the nets they cut are routed again, and the
+# router's later rounds rip up and route again around every violation left,
+# the last route's included. repair_args are further arguments of
+# repair_timing.
+proc repair_on_route {label rounds {repair_args {}}} {
     global build
-    set constrain   constrain_design
-    set dont_use    {}
-    set repair_args {}
-    dict with options {}
-    set spef $build/${label}_start.spef
-    extract_spef $odb $rules $spef
-    $constrain
-    read_spef_scenes $spef
-    set_port_hold_margin 15
-    report_repair_timing ${label}_start
-
+    set snapshot [layout_snapshot]
     remove_fillers
     global_route -start_incremental
     # New and changed nets are estimated from their placement, the rest keep
     # their extracted wires (post_route.tcl gives the reason).
     estimate_parasitics -placement
-    read_spef_scenes $spef
-    set snapshot [layout_snapshot]
+    foreach scene {slow fast} {
+        read_spef -corner $scene $build/${label}_start.spef
+    }
 
-    set weak_cells {HB* BUFx2_* *xp33*}
-    set_dont_use $weak_cells
-    repair_design -slew_margin 0 -cap_margin 0
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 200 \
-        -skip_buffer_removal -verbose {*}$repair_args
-    unset_dont_use $weak_cells
-    set_dont_use $::env(DONT_USE_CELLS)
-    if {[llength $dont_use] > 0} { set_dont_use $dont_use }
+    set hold_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+    if {[llength $hold_cells] > 0} { set_dont_touch $hold_cells }
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 \
+        -sequence vt_swap -skip_buffer_removal -verbose {*}$repair_args
+    if {[llength $hold_cells] > 0} { unset_dont_touch $hold_cells }
     repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose {*}$repair_args
 
-    legalise_padded $snapshot
-
-    set changed 0
-    set swapped 0
     lassign $snapshot places
+    set swapped 0
+    set other 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
-        if {[kept_in_place $places $inst]} { incr swapped } else { incr changed }
+        if {[kept_in_place $places $inst]} { incr swapped } else { incr other }
     }
-    puts "$label: $changed cells added, resized or moved, $swapped changed threshold voltage in place"
+    puts "$label: $swapped cells changed threshold voltage in place, $other cells added or changed otherwise"
 
-    set violated [violation_nets $violation_report]
-    foreach net $violated {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "$label: [llength $violated] nets of the last route's violations unrouted"
+    legalise_padded $snapshot
     reroute_repaired $snapshot $build/reports/${label}_congestion.rpt
     route_unrouted $rounds $label
-    return $changed
-}
-
-# Repair passes on a routed database saved at odb and open in this session,
-# each saved as the stage route_repair. A pass after the first runs only
-# where the one before left a hold miss or router violations.
-proc repair_passes {odb rules violation_report passes {options {}}} {
-    global build
-    set constrain constrain_design
-    if {[dict exists $options constrain]} { set constrain [dict get $options constrain] }
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        repair_routed $odb $rules route_repair$pass $violation_report 16 $options
-        save_stage route_repair
-        set odb              $build/route_repair.odb
-        set violation_report $build/reports/route_repair${pass}_drc.rpt
-
-        extract_spef $odb $rules $build/route_repair.spef
-        $constrain
-        read_spef_scenes $build/route_repair.spef
-        report_repair_timing route_repair
-        # worst_slack reads in the constraints' unit, ps
-        set hold [worst_slack -min]
-        set violations [llength [violation_nets $violation_report]]
-        puts [format "route_repair pass %d: worst hold slack %.1f ps, %d nets in router violations" \
-            $pass $hold $violations]
-        if {$hold >= 0 && $violations == 0} break
-    }
-}
-
-# ---- repair in place ----------------------------------------------------------
-# A threshold-voltage swap keeps a cell's outline and pins, so it changes no
-# wire. The next slower flavour of a master: SLVT to LVT, LVT to RVT.
-proc slower_vt_master {name} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-        if {[string match *$from $name]} {
-            return [string range $name 0 end-[string length $from]]$to
-        }
-    }
-    return ""
-}
-
-# Hold repair by threshold voltage alone: on the path of each endpoint whose
-# hold slack is under margin, the combinational cell nearest the endpoint
-# whose setup slack exceeds reserve and that has a slower flavour takes it.
-# Flops, clock gates, latches, SRAMs and the clock tree are left alone: a
-# path is read back from its endpoint to its first sequential cell or port.
-# Rounds repeat until no endpoint is under margin or no cell can change.
-proc repair_hold_in_place {margin reserve rounds} {
-    set db [ord::get_db]
-    set swaps 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000]
-        if {[llength $ends] == 0} break
-        set done [dict create]
-        set changed 0
-        foreach end $ends {
-            set pins [[$end path] pins]
-            set endpoint [get_full_name [lindex $pins 0]]
-            if {[dict exists $done $endpoint]} continue
-            dict set done $endpoint 1
-            foreach pin [lrange $pins 1 end] {
-                if {[catch {get_property $pin direction} direction]} break
-                set cell [get_cells -of_objects $pin]
-                set inst [sta::sta_to_db_inst $cell]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC|fakeram)} $master]} break
-                if {$direction ne "output"} continue
-                set slower [slower_vt_master $master]
-                if {$slower eq ""} continue
-                set target [$db findMaster $slower]
-                if {$target eq "NULL"} continue
-                if {[get_property $pin slack_max] <= $reserve} continue
-                $inst swapMaster $target
-                incr changed
-                break
-            }
-        }
-        incr swaps $changed
-        puts [format "hold in place, round %d: %d endpoints under %.1f ps, %d cells to a slower flavour" \
-            $round [dict size $done] $margin $changed]
-        if {$changed == 0} break
-    }
-    return $swaps
 }
