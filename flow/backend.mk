@@ -30,8 +30,8 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call stamped,flow/droute.tcl $(S
 $(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl flow/incremental.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,post_route)
 
-# Repair on the extraction of the post-route stage's route, with only the
-# changed nets and those of its router violations routed again.
+# Repair on the extraction of the post-route stage's route, by swaps of
+# threshold voltage that change no wire.
 $(BUILD)/route_repair.odb: $(BUILD)/post_route.odb $(call stamped,flow/route_repair.tcl flow/repair_routed.tcl flow/incremental.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,route_repair)
 

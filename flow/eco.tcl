@@ -157,15 +157,16 @@ route_and_fill $route_rounds eco_route
 save_stage post_route
 
 # ---- repair on the ECO's route ----------------------------------------------
-# As in route_repair.tcl, on the extraction of this route at the updated
-# RC, within the same bound on buffers.
+# As in route_repair.tcl: swaps of threshold voltage on the extraction of
+# this route at the updated RC, made on a fresh copy of the routed database
+# so that every wire stays. The banned cells stay barred.
 extract_spef $build/post_route.odb $kit/rcx_patterns.rules $build/eco_repair_start.spef
 constrain_eco
 read_spef_scenes $build/eco_repair_start.spef
 set_port_hold_margin 15
 report_repair_timing eco_repair_start
-repair_on_route eco_repair $route_rounds {-max_buffer_percent 1}
-save_stage route_repair
+set swaps [repair_in_place eco_repair {} $banned]
+write_swapped $build/post_route.odb $swaps $build/route_repair.odb
 
 # ---- timing at the updated RC -----------------------------------------------
 extract_spef $build/route_repair.odb $kit/rcx_patterns.rules $build/eco_final.spef

@@ -1,183 +1,164 @@
 # ============================================================================
-# repair_routed.tcl : timing repair on the extraction of a routed database
+# repair_routed.tcl : timing repair in place on the extraction of a routed
+# database
 # ============================================================================
 #
-# Sourced after common.tcl and incremental.tcl.
+# Sourced after common.tcl and incremental.tcl. Only threshold-voltage swaps
+# are made. They keep each cell's outline and pins, so no wire changes and
+# the extraction read stays the layout's. A repair that adds or moves cells
+# needs its nets routed again, and the detailed router did not converge on
+# run 26's post-route route with such nets unrouted: 4,761 violations with
+# 536 nets (3739be0), 10,611 with 154 short ones (febc117).
 
-# ---- repaired cells and nets ------------------------------------------------
-# A cell that keeps its place and whose master differs at most in the
-# threshold voltage (the suffix _ASAP7_75t_L, _R or _SL).
+# A master and its flavours differ only in the suffix _ASAP7_75t_L, _R or
+# _SL.
 proc vt_stem {master} {
     regsub {_ASAP7_75t_[A-Z]+$} $master "" stem
     return $stem
 }
 
-proc kept_in_place {places inst} {
-    set name [$inst getName]
-    if {![dict exists $places $name]} { return 0 }
-    set before [dict get $places $name]
-    set now    [cell_place $inst]
-    return [expr {[vt_stem [lindex $before 0]] eq [vt_stem [lindex $now 0]] && [lrange $before 1 end] eq [lrange $now 1 end]}]
+# The next slower flavour of a master: SLVT to LVT, LVT to RVT.
+proc slower_vt_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            return [string range $name 0 end-[string length $from]]$to
+        }
+    }
+    return ""
 }
 
-# The nets of pins that an error of the router names (inst/pin), in the
-# text of a failed detailed route.
-proc error_pin_nets {messages} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    foreach {- line} [regexp -all -inline {\[ERROR DRT-\d+\]([^\n]*)} $messages] {
-        foreach token [regexp -all -inline {[^\s()]+/[^\s().,]+} $line] {
-            set slash [string last / $token]
-            set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                set token [string map {\\ ""} $token]
-                set slash [string last / $token]
-                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+# Hold repair by threshold voltage: on the path of each endpoint whose hold
+# slack is under margin, the combinational cell nearest the endpoint whose
+# setup slack exceeds reserve and that has a slower flavour takes it. A swap
+# that lowers the worst setup slack is undone. Flops, clock gates, latches,
+# SRAMs and the clock tree are left alone: a path is read back from its
+# endpoint to its first sequential cell or port. Rounds repeat until no
+# endpoint is under margin or no cell changes. barred lists masters that may
+# not be used.
+proc repair_hold_in_place {margin reserve rounds {barred {}}} {
+    set db [ord::get_db]
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # The paths are read out in full first: a swap updates the timing
+        # and leaves the path objects of the search invalid.
+        set paths [dict create]
+        foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000] {
+            set pins [[$end path] pins]
+            set endpoint [get_full_name [lindex $pins 0]]
+            if {![dict exists $paths $endpoint]} { dict set paths $endpoint [lrange $pins 1 end] }
+        }
+        if {[dict size $paths] == 0} break
+        set changed 0
+        set undone  0
+        dict for {endpoint pins} $paths {
+            foreach pin $pins {
+                if {[catch {get_property $pin direction} direction]} break
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set master [$inst getMaster]
+                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC|fakeram)} [$master getName]]} break
+                if {$direction ne "output"} continue
+                set slower [slower_vt_master [$master getName]]
+                if {$slower eq "" || $slower in $barred} continue
+                set target [$db findMaster $slower]
+                if {$target eq "NULL"} continue
+                if {[get_property $pin slack_max] <= $reserve} continue
+                set before [worst_slack -max]
+                $inst swapMaster $target
+                if {[worst_slack -max] < $before} {
+                    $inst swapMaster $master
+                    incr undone
+                    continue
+                }
+                incr changed
+                break
             }
-            if {$inst eq "NULL"} continue
-            set term [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-            if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-            dict set nets [[$term getNet] getName] [$term getNet]
         }
+        incr swaps $changed
+        puts [format "hold in place, round %d: %d endpoints under %.1f ps, %d cells to a slower flavour, %d swaps undone" \
+            $round [dict size $paths] $margin $changed $undone]
+        if {$changed == 0} break
     }
-    return [dict values $nets]
+    return $swaps
 }
 
-# Legalisation of new and resized cells beside locked ones, as
-# legalise_changed in incremental.tcl, with one free site kept on each side
-# of every cell that moves. The router takes the access to a pin of an
-# unchanged cell from patterns that count its neighbours, so a new cell that
-# abuts it can leave the pin without one (DRT-1231), while the cell's net is
-# routed to the old access (run 22).
-proc legalise_padded {snapshot} {
-    set places [lindex $snapshot 0]
-    set locked {}
-    set moving {}
+# Setup repair by repair_timing's vt_swap move alone, then hold repair in
+# place. The move is kept off the clock tree, the clock gates and the hold
+# buffers: on run 26's route it took clock buffers of one branch to SLVT,
+# and sign-off's hold at FF fell to -50.4 ps on 697 endpoints (run 27), and
+# it also takes HB4xp67 to the faster BUFx4 of its footprint, on the parasitics read. Any change
+# other than a swap of flavour in place stops the stage. Returns the swaps
+# as a dictionary of instance and master. repair_args are
+# further arguments of repair_timing, barred masters that hold repair may
+# not use (repair_timing reads set_dont_use).
+proc repair_in_place {label {repair_args {}} {barred {}}} {
+    set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[kept_in_place $places $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        } else {
-            dpl::set_padding_inst $inst 1 1
-            lappend moving $inst
-        }
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
-    puts "cells locked for legalisation: [llength $locked], cells to legalise with a free site each side: [llength $moving]"
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $moving {
-        dpl::set_padding_inst $inst 0 0
-    }
-    check_placement -verbose
-}
+    # A master swap calls the global router, which needs its state.
+    global_route -start_incremental
 
-# Nets whose pins changed or moved lose their wires, as in reroute_changed
-# in incremental.tcl, except the nets of cells that only changed threshold
-# voltage in place.
-proc reroute_repaired {snapshot congestion_report} {
-    lassign $snapshot places terms
-    set block [ord::get_db_block]
-    set moved [dict create]
-    foreach inst [$block getInsts] {
-        if {[kept_in_place $places $inst]} continue
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        set clock_driver 0
         foreach term [$inst getITerms] {
             set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set moved [$net getName] $net }
+            if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+        }
+        if {$clock_driver || [regexp {^(HB|ICG)} $master]
+            || [regexp {^(clkbuf|delaybuf|sram_clock_buffer)} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
         }
     }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $terms $name] || [dict get $terms $name] ne [net_terms $net]} {
-            dict set moved $name $net
-        }
-    }
-    foreach net [dict values $moved] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "nets to reroute: [dict size $moved]"
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-}
-
-# Detailed route of the unrouted nets on a routed database. The router
-# takes rounds 0 to 2 as incremental ones, which route only what is
-# unrouted, and rips up and routes again around violations from round 3 on.
-# Where it stops on a pin that it cannot reach (DRT-1231 in run 18, on a net
-# that the change had not touched), the nets of the named pins lose their
-# wires as well, all at once, and the route starts again, at most six times.
-# The cell's other nets keep their wires: in run 22, unrouting every net of
-# the named cell took clock and scan enable nets with it, and each start had
-# more to route than the one before.
-proc route_unrouted {rounds label} {
-    global build
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $build/reports/${label}_drc.rpt -drc_report_iter_step 1 \
-                -droute_end_iter $rounds -verbose 1
-        } error]
-        set messages [utl::teeStringEnd]
-        if {!$failed} break
-        set nets [error_pin_nets $messages]
-        if {$attempt == 6 || [llength $nets] == 0} {
-            utl::error FLW 92 "detailed route of $label stopped: $error"
-        }
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "detailed route of $label stopped ($error); [llength $nets] nets of the named pins unrouted, route started again"
-    }
-    check_antennas -report_file $build/reports/${label}_antennas.rpt
-    place_fill
-}
-
-# ---- repair on a route ------------------------------------------------------
-# Repair on the extraction read in this session of the routed database open
-# in it. Setup is repaired by threshold-voltage swaps alone (repair_timing's
-# vt_swap move), which keep every outline and pin, so that no long net is
-# routed again: a repair that also buffered and resized left 536 nets to
-# route on run 26's post-route route, and the router stayed at 4,761
-# violations (3739be0). The hold buffers are left as they are during it,
-# since the move also swaps HB4xp67 for the faster BUFx4 of its footprint.
-# Hold is then repaired with buffers, whose nets are short (155 nets, none
-# over 11.5 um of half perimeter, on run 26's route). The new cells are
-# legalised, their nets and the nets they cut are routed again, and the
-# router's later rounds rip up and route again around every violation left,
-# the last route's included. repair_args are further arguments of
-# repair_timing.
-proc repair_on_route {label rounds {repair_args {}}} {
-    global build
-    set snapshot [layout_snapshot]
-    remove_fillers
-    global_route -start_incremental
-    # New and changed nets are estimated from their placement, the rest keep
-    # their extracted wires (post_route.tcl gives the reason).
-    estimate_parasitics -placement
-    foreach scene {slow fast} {
-        read_spef -corner $scene $build/${label}_start.spef
-    }
-
-    set hold_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
-    if {[llength $hold_cells] > 0} { set_dont_touch $hold_cells }
+    puts "$label: [llength $held] clock tree cells, clock gates and hold buffers held"
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 \
         -sequence vt_swap -skip_buffer_removal -verbose {*}$repair_args
-    if {[llength $hold_cells] > 0} { unset_dont_touch $hold_cells }
-    repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose {*}$repair_args
+    foreach inst $held { $inst setDoNotTouch 0 }
+    report_repair_timing ${label}_setup
+    set hold_swaps [repair_hold_in_place 5 80 12 $barred]
 
-    lassign $snapshot places
-    set swapped 0
-    set other 0
+    set swaps [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [cell_place $inst]} continue
-        if {[kept_in_place $places $inst]} { incr swapped } else { incr other }
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+        if {![dict exists $places $name] || [lrange [dict get $places $name] 1 end] ne [lrange $now 1 end]
+            || [vt_stem [lindex [dict get $places $name] 0]] ne [vt_stem [lindex $now 0]]} {
+            utl::error FLW 93 "$label: $name changed other than by a swap of flavour in place"
+        }
+        dict set swaps $name [lindex $now 0]
     }
-    puts "$label: $swapped cells changed threshold voltage in place, $other cells added or changed otherwise"
+    puts "$label: [dict size $swaps] cells changed flavour in place, $hold_swaps swaps for hold"
+    return $swaps
+}
 
-    legalise_padded $snapshot
-    reroute_repaired $snapshot $build/reports/${label}_congestion.rpt
-    route_unrouted $rounds $label
+# The swaps are made on a fresh copy of the routed database, outside this
+# session: here the global router's state, which a master swap needs, takes
+# the wires off every net of a swapped cell (1,807 nets on run 26's route,
+# which sign-off then read without wires, run 27).
+proc write_swapped {source swaps target} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $source
+    set block [[$db getChip] getBlock]
+    dict for {name master} $swaps {
+        set inst [$block findInst $name]
+        set cell [$db findMaster $master]
+        if {$inst eq "NULL" || $cell eq "NULL"} {
+            utl::error FLW 94 "swap of $name to $master: no such cell or master in $source"
+        }
+        $inst swapMaster $cell
+    }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    if {$unrouted > 0} {
+        utl::error FLW 95 "$unrouted nets without wires in the swapped copy of $source"
+    }
+    odb::write_db $db $target
+    puts "[dict size $swaps] swaps written to $target, every net routed"
 }

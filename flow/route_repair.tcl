@@ -1,6 +1,6 @@
 # ============================================================================
-# route_repair.tcl : timing repair on the extraction of the post-route
-# stage's route, and further router rounds on its violations
+# route_repair.tcl : timing repair in place on the extraction of the
+# post-route stage's route
 # ============================================================================
 #
 # The post-route stage repairs on the extraction of the route stage and then
@@ -9,8 +9,9 @@
 # 6 and -334.6 ps after round 16, against -88.3 ps in the repair's own
 # estimate: the loss is in the reroute of every net, where the changed nets
 # went round, not in the late rounds. This stage repairs on the extraction
-# of the route that the GDS carries, with changes that route again only
-# short nets (repair_routed.tcl).
+# of the route that the GDS carries, by swaps of threshold voltage that
+# change no wire (repair_routed.tcl), so the extraction it times stays the
+# GDS's.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
@@ -22,23 +23,16 @@ set ::clock_tree_built 1
 open_stage post_route
 set_wire_rc -clock -layer M5
 
-# ---- repair and route -------------------------------------------------------
-# post_route.spef is the post-route stage's extraction of its database. The
-# route after the repair runs to the end of round 16, or until the router
-# finds no violation: rounds 0 to 2 route the unrouted nets, and the later
-# rounds rip up and route again around each violation, the 34 that the
-# post-route route left among them. ROUTE_ROUNDS sets another last round.
-file copy -force $build/post_route.spef $build/route_repair_start.spef
-read_spef_scenes $build/route_repair_start.spef
+# post_route.spef is the post-route stage's extraction of its database.
+read_spef_scenes $build/post_route.spef
 set_port_hold_margin 15
 report_repair_timing route_repair_start
+set swaps [repair_in_place route_repair]
+write_swapped $build/post_route.odb $swaps $build/route_repair.odb
 
-set rounds 16
-if {[info exists ::env(ROUTE_ROUNDS)]} { set rounds $::env(ROUTE_ROUNDS) }
-repair_on_route route_repair $rounds
-save_stage route_repair
-
-# ---- timing after the repair ------------------------------------------------
+# ---- timing of the saved database -------------------------------------------
+# This session holds the same cells; the extraction of the saved database
+# gives every net its wires again.
 extract_spef $build/route_repair.odb $platform/rcx_patterns.rules $build/route_repair.spef
 constrain_design
 read_spef_scenes $build/route_repair.spef
