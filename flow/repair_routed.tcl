@@ -28,11 +28,12 @@ proc slower_vt_master {name} {
 }
 
 # Hold repair by threshold voltage: on the path of each endpoint whose hold
-# slack is under margin, the combinational cell nearest the endpoint whose
-# setup slack exceeds reserve and that has a slower flavour takes it. A swap
-# that lowers the worst setup slack is undone. Flops, clock gates, latches,
-# SRAMs and the clock tree are left alone: a path is read back from its
-# endpoint to its first sequential cell or port. Rounds repeat until no
+# slack is under margin, the cell nearest the endpoint whose setup slack
+# exceeds reserve and that has a slower flavour takes it, the flop that
+# launches the path last of all. A swap that lowers the worst setup slack is
+# undone. Clock gates, latches, SRAMs and the clock tree are left alone: a
+# path is read back from its endpoint to its launching flop or port. Rounds
+# repeat until no
 # endpoint is under margin or no cell changes. barred lists masters that may
 # not be used.
 proc repair_hold_in_place {margin reserve rounds {barred {}}} {
@@ -55,8 +56,12 @@ proc repair_hold_in_place {margin reserve rounds {barred {}}} {
                 if {[catch {get_property $pin direction} direction]} break
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
                 set master [$inst getMaster]
-                if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC|fakeram)} [$master getName]]} break
-                if {$direction ne "output"} continue
+                set launch [regexp {^(SDF|DFF)} [$master getName]]
+                if {!$launch && [regexp {^(ICG|DHL|DLL|ASYNC|fakeram)} [$master getName]]} break
+                if {$direction ne "output"} {
+                    if {$launch} break
+                    continue
+                }
                 set slower [slower_vt_master [$master getName]]
                 if {$slower eq "" || $slower in $barred} continue
                 set target [$db findMaster $slower]
