@@ -246,6 +246,15 @@ once it is.
      - 195
      - 4 markers and 7 short-edge gaps; 34 router violations after round 16 of the reroute
      - 26,773 routed
+   * - `27 <27_route_repair.rst>`_
+     - 5f40977 [16]
+     - repair in place on run 26's route, sign-off of the final database and GDS
+     - -218.8 at sign-off (SS)
+     - -6,134
+     - met at every corner (+4.7 ps at FF)
+     - 195 (run 26's)
+     - 4 markers and 7 short-edge gaps; run 26's route, 34 router violations
+     - not reported
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -297,3 +306,8 @@ of 3682d7b (unchanged since), at 14 threads, through ``make eco`` and
 
 [15] Run 26 took the RTL of 5f40977 and the stage scripts of d4959ee,
 built from synthesis at 14 threads on a new machine.
+
+[16] Run 27 took run 26's post-route database (RTL of 5f40977, stage
+scripts of d4959ee to that point) and the route repair stage of 7df2f1b,
+at 14 threads; its measurement repeated run 26's post-route stage with
+``ROUTE_ROUNDS=6`` in a folder of its own.

@@ -10,12 +10,12 @@ pme,core_area_um2,45307.5
 pme,die_area_um2,46257.7
 pme,excepted_endpoints,6802
 pme,exceptions,13
-pme,hold_slack_ns,-0.006545
+pme,hold_slack_ns,0.004676
 pme,max_delays_ns,1
 pme,multicycles,3
 pme,period_ns,1
-pme,power_mw,120.078
-pme,setup_slack_ns,-0.334559
+pme,power_mw,120.097
+pme,setup_slack_ns,-0.218753
 pme,synth_cells,66511
 pme,timed_endpoints,69255
 pme,wire_length_um,1.22414e+06
