@@ -72,7 +72,7 @@ place:        $(BUILD)/place.odb
 $(BUILD)/floorplan.odb: $(SYNTH_NETLIST) $(call stamped,flow/floorplan.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,floorplan)
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call stamped,flow/pdn.tcl $(STAGE_COMMON))
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call stamped,flow/pdn.tcl flow/supply_columns.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,pdn)
 
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call stamped,flow/scan.tcl $(STAGE_COMMON))
@@ -81,7 +81,7 @@ $(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call stamped,flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/place_global.odb: $(BUILD)/scan.odb $(call stamped,flow/place_global.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,place_global)
 
-$(BUILD)/place.odb: $(BUILD)/place_global.odb $(call stamped,flow/place_detail.tcl $(STAGE_COMMON))
+$(BUILD)/place.odb: $(BUILD)/place_global.odb $(call stamped,flow/place_detail.tcl flow/supply_columns.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,place_detail)
 
 # ---- checks -----------------------------------------------------------------

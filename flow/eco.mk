@@ -27,7 +27,7 @@ $(ECO_KIT)/banned_cells.txt: $(call stamped,scripts/kit_update.py) | $(ECO_BUILD
 # keep their own folder.
 $(ECO_BUILD)/route_repair.odb: private BUILD = $(ECO_BUILD)
 $(ECO_BUILD)/route_repair.odb: $(BUILD)/final.gds $(ECO_KIT)/banned_cells.txt \
-                        $(call stamped,flow/eco.tcl flow/incremental.tcl flow/repair_routed.tcl $(STAGE_COMMON)) | $(ECO_BUILD)
+                        $(call stamped,flow/eco.tcl flow/incremental.tcl flow/supply_columns.tcl flow/repair_routed.tcl $(STAGE_COMMON)) | $(ECO_BUILD)
 	ECO_START=$(ECO_START) $(call RUN_STAGE,eco)
 
 $(ECO_BUILD)/final.gds: private BUILD = $(ECO_BUILD)

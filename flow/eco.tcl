@@ -144,6 +144,9 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -skip_buffer_removal -v
 # Every signal net is routed again from the guides, as in post_route.tcl:
 # with only the changed nets unrouted, run 18's detailed route stopped with
 # DRT-1231 on a pin that the change had not touched.
+# As in the frozen layout, no cell goes beneath a supply via stack column;
+# route_and_fill removes the blockages before the fill.
+supply_column_blockages
 legalise_changed $snapshot $replaced
 reroute_changed $snapshot $reports/eco_congestion.rpt 1
 

@@ -2,6 +2,8 @@
 # incremental.tcl : repair and rerouting on a routed database
 # ============================================================================
 
+source [file join [file dirname [info script]] supply_columns.tcl]
+
 # ---- extraction -------------------------------------------------------------
 # Extraction runs in a child session (extract.tcl) on a saved database. In
 # the same session it rewrote every routed wire and dropped the router's
@@ -9,6 +11,7 @@
 # 2,016,908 violations in its first round, against 3,900 in the route it
 # started from.
 set flow_dir [file dirname [file normalize [info script]]]
+
 
 proc extract_spef {odb rules spef} {
     global flow_dir
@@ -137,11 +140,14 @@ proc reroute_changed {snapshot congestion_report {every_wire 0}} {
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 }
 
+# The placement blockages over the supply via stack columns go before the
+# fill, which closes the gaps under them (supply_columns.tcl).
 proc route_and_fill {rounds label} {
     global build
     detailed_route -output_drc $build/reports/${label}_drc.rpt -drc_report_iter_step 1 \
         -droute_end_iter $rounds -verbose 1
     check_antennas -report_file $build/reports/${label}_antennas.rpt
 
+    drop_supply_column_blockages
     place_fill
 }

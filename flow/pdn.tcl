@@ -51,6 +51,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# The shortest M5 pieces go again (supply_columns.tcl).
+source [file join [file dirname [info script]] supply_columns.tcl]
+trim_supply_stubs
+
 # ---- checks -----------------------------------------------------------------
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -21,6 +21,12 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# ---- supply via stack columns -----------------------------------------------
+# No cell stands beneath a column of supply via stacks (supply_columns.tcl).
+# The blockages stay in the database for every later legalisation.
+source [file join [file dirname [info script]] supply_columns.tcl]
+supply_column_blockages
+
 # ---- tie cells --------------------------------------------------------------
 set primary_vt [string map {VT ""} [lindex $stage_vts 0]]
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_$primary_vt/L]
