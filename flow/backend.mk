@@ -32,7 +32,7 @@ $(BUILD)/post_route.odb: $(BUILD)/route.odb $(call stamped,flow/post_route.tcl f
 
 # Repair on the extraction of the post-route stage's route, by swaps of
 # threshold voltage that change no wire.
-$(BUILD)/route_repair.odb: $(BUILD)/post_route.odb $(call stamped,flow/route_repair.tcl flow/repair_routed.tcl flow/incremental.tcl flow/supply_columns.tcl flow/clock_balance.tcl $(STAGE_COMMON))
+$(BUILD)/route_repair.odb: $(BUILD)/post_route.odb $(call stamped,flow/route_repair.tcl flow/port_skew.tcl flow/repair_routed.tcl flow/incremental.tcl flow/supply_columns.tcl flow/clock_balance.tcl $(STAGE_COMMON))
 	$(call RUN_STAGE,route_repair)
 
 $(BUILD)/final.gds: $(BUILD)/route_repair.odb $(call stamped,flow/final.tcl $(STAGE_COMMON))

@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] incremental.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] repair_routed.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 define_corner_scenes
 
 set ::clock_tree_built 1
@@ -28,6 +29,9 @@ read_spef_scenes $build/post_route.spef
 set_port_hold_margin 15
 report_repair_timing route_repair_start
 set swaps [repair_in_place route_repair]
+# Late port registers take faster clock buffers (port_skew.tcl), 5 ps inside
+# sign-off's 50 ps.
+set swaps [dict merge $swaps [repair_port_skew clk 45 16 4]]
 write_swapped $build/post_route.odb $swaps $build/route_repair.odb
 
 # ---- timing of the saved database -------------------------------------------
