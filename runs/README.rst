@@ -255,6 +255,15 @@ once it is.
      - 195 (run 26's)
      - 4 markers and 7 short-edge gaps; run 26's route, 34 router violations
      - not reported
+   * - `28 <28_supply_columns.rst>`_
+     - 5f40977 [17]
+     - sign-off of the final database and GDS
+     - -181.2 at sign-off (SS)
+     - -2,192
+     - met at every corner (+5.0 ps at FF)
+     - 228
+     - none: 0 router violations after round 14, no deck marker on the windows read, no short-edge gap, lvs and routing clean
+     - 26,754 routed
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -311,3 +320,7 @@ built from synthesis at 14 threads on a new machine.
 scripts of d4959ee to that point) and the route repair stage of 7df2f1b,
 at 14 threads; its measurement repeated run 26's post-route stage with
 ``ROUTE_ROUNDS=6`` in a folder of its own.
+
+[17] Run 28 took the RTL of 5f40977 and the stage scripts of fe81622 to
+the post-route stage and of 6a0dcbc for the route repair stage (the two
+differ only there), built from synthesis at 14 threads on a new machine.

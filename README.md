@@ -10,45 +10,47 @@ Tables are loaded over APB. The block is one flat level, `pme` (top module
 `pme_top`), with 20 SRAM macros: eight 64x21 displacement tables, eight
 256x32 key tables and four 256x256 pattern banks.
 
-![routed layout of run 27](runs/27_final.png)
+![routed layout of run 28](runs/28_final.png)
 
-Routed layout of run 27 (run 26's route, with the repair in place of
-`flow/route_repair.tcl`): the four
-pattern banks along the north edge with the verify lanes in the channels
-their pins face, the key and displacement macros in the south band, the
-pass-through ranks in the edge columns. The route is not clean: 34 router
-violations after round 16, nearly all in one region of dense logic.
+Routed layout of run 28: the four pattern banks along the north edge with
+the verify lanes in the channels their pins face, the key and displacement
+macros in the south band, the pass-through ranks in the edge columns. No
+cell stands beneath a column of supply via stacks, and the detailed router
+left no violation.
 
-The design is not signed off. Run 27's sign-off run (RTL of 5f40977,
-stage scripts of 7df2f1b) met hold at SS, TT and FF in both modes and
-setup at TT and FF, and missed setup by 218.8 ps at SS; routing, drc, lvs,
-slew and capacitance are open. It ended SIGNOFF FAIL only because the
-pending list still held the hold row, which its slack check asked to
-remove; with the row gone, `--only slack` reads OPEN, and every miss that
-is left is listed in `signoff/pending` (`runs/27_route_repair.rst`).
+The design is not signed off. Run 28's sign-off run (RTL of 5f40977,
+stage scripts of 6a0dcbc) ended SIGNOFF OPEN with 26 checks passing,
+routing, drc and lvs among them: no router violation, no deck marker on
+the windows read, no short-edge gap and no short. Setup at SS (-181.2 ps;
+TT, FF and shift mode met, hold met everywhere) and slew (909 pins at SS)
+are open, each on its row in `signoff/pending`
+(`runs/28_supply_columns.rst`). The kit-update ECO has not finished a run
+on this layout; its last finished run (run 25, on run 24's layout, ECO
+scripts of 3682d7b, recorded at 378efec) is not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -218.8 ps at SS in func mode (170 endpoints, TNS -6.13 ns); met at TT (+5.4 ps) and FF (+135.3 ps); shift mode met (+29.8 ps at SS) | run 27, 7df2f1b |
-| Hold at FF | met | met: +4.7 ps at FF, +6.4 ps at TT, +12.0 ps at SS, in both modes | run 27, 7df2f1b |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -181.2 ps at SS in func mode (30 endpoints, TNS -2.19 ns); met at TT (+67.5 ps) and FF (+212.7 ps); shift mode met (+56.5 ps at SS) | run 28, 6a0dcbc |
+| Hold at FF | met | met: +5.0 ps at FF, +9.9 ps at TT, +12.6 ps at SS, in both modes | run 28, 6a0dcbc |
+| Kit-update ECO | passes sign-off as the frozen layout does | open: not run to the end on run 28's layout; the last finished ECO (run 25, on run 24's layout) read setup -1,137.6 ps at SS (frozen layout now: -181.2 ps), -551.6 ps at TT, -390.5 ps at FF, hold -9.6 ps at FF, 508 router violations, 52 deck markers, 74 lvs shorts | run 25, 378efec |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 337619e |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 337619e |
 | Throughput condition | 2 bytes per cycle unless most lookups pass their fingerprint | missed: the full rate holds only while no bank receives more than one candidate a beat; otherwise one beat per largest bank load, 0.5 beats a cycle (1,000 bytes per kcycle) with two candidates a beat on one bank and 0.333 (667) with three, although fewer than half of the lookups pass (interface section 8). Measured 0.3334, 0.5000 and 0.2500 beats a cycle for bank loads 3 2 2 1, 2 1 1 0 and 4 2 2 0 | bench `rate` (its `bank_load` part), CI at 337619e |
 | Hit latency without bank contention | <= 16 cycles | 13 | bench `latency`, CI at 337619e |
 | Pass-through latency | exactly 2 cycles | 2 | bench `latency`, CI at 337619e |
-| Outline | 1.6:1, 52% start | 271.94 x 170.10 um (1.599:1), 52.0% at the start, 58.6% final | run 27, 7df2f1b |
-| SLVT share of instances | <= 25% | 5.4% (4,415 of 81,054 instances, `scripts/check_targets.tcl`) | run 27, 7df2f1b |
-| Scan chains | <= 600 flops each | 30 chains, 317 to 544 flops, 16,025 of 16,025 scan flops chained; scan flush passes | run 27, 7df2f1b |
-| Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 27, 7df2f1b |
-| Static IR drop | <= 3% per rail | met: 2.58% worst rail, 16 um bumps on a 50 um pitch per rail | run 27, 7df2f1b |
-| DRC | clean | open: 4 deck markers on 101 of 504 windows (M4 bends and M4 vertical spacing), 4 M4 bends on another draw (`--seed 3`, run 26, same route), 7 M2 and M3 gaps under 18 nm at short edges on the whole die (own deck), sign-off's routing check 11 of 15 rule items failing (28 violations), lvs 6 shorts, none VDD to VSS | run 27, 7df2f1b (run 26's route) |
-| Cells | about 50,000, ceiling 100,000 | 66,531 synthesized from the RTL of 5f40977 (sign-off's count 66,511, 62,099 logic cells) | run 26, 5f40977 |
-| Port skew at SS | <= 50 ps from the mean | met: 42.5 ps | run 27, 7df2f1b |
-| Clock slew at TT | <= 60 ps | met: 42.7 ps | run 27, 7df2f1b |
-| Global route overflow | none | 195 (M6 85, M4 59, M2 37) | run 26, 5f40977 |
-| Detailed route | no violation | open: 34 router violations after round 16 of the post-route reroute of every net, 23 of them beside one supply via stack column (its first route: 3,216 after round 4) | run 26, 5f40977; run 27 keeps this route |
+| Outline | 1.6:1, 52% start | 271.94 x 170.10 um (1.599:1), 52.0% at the start, 58.6% final | run 28, 6a0dcbc |
+| SLVT share of instances | <= 25% | 5.2% (4,226 of 80,876 instances, `scripts/check_targets.tcl`) | run 28, 6a0dcbc |
+| Scan chains | <= 600 flops each | 30 chains, 317 to 544 flops, 16,025 of 16,025 scan flops chained; scan flush passes | run 28, 6a0dcbc |
+| Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 28, 6a0dcbc |
+| Static IR drop | <= 3% per rail | met: 2.75% worst rail (VDD; VSS 2.12%), 16 um bumps on a 50 um pitch per rail | run 28, 6a0dcbc |
+| DRC | clean | met on what sign-off reads: no marker of the flow's deck on 101 of the die's 504 windows, no M2 or M3 gap under 18 nm at short edges on the whole die (own deck), sign-off's routing check clean (0 violations, opens or shorts), lvs 0 shorts and 0 opens; the other 403 windows not read | run 28, 6a0dcbc |
+| Cells | about 50,000, ceiling 100,000 | 66,531 synthesized from the RTL of 5f40977 (sign-off's count 66,511) | run 28, 5f40977 |
+| Port skew at SS | <= 50 ps from the mean | met: 42.1 ps (55.3 ps before the route repair's two clock buffer swaps) | run 28, 6a0dcbc |
+| Clock slew at TT | <= 60 ps | met: 37.4 ps | run 28, 6a0dcbc |
+| Global route overflow | none | 228 (M6 102, M4 77, M2 35), 106 of it over and beside displacement macro `gen_group[2].gen_offset[0]` under bank 1 | run 28, fe81622 |
+| Detailed route | no violation | met: none after round 14 of the post-route reroute of every net (its first route: 2,701 after round 4) | run 28, fe81622 |
 
 ## What is closed and what is open
 
@@ -69,14 +71,15 @@ Closed: the RTL of every unit at full size passes all twelve bench runs, the
 mutation check (every mutant caught but 109, below), coverage (99% of lines
 and 98% of branches) and the four-state reset check on the synthesized
 netlist. Every finding of both design reviews (R1 to R18) has its fix and
-test, except R12. On run 27's final database and GDS, sign-off passes lock,
-design, bench, coverage, mutants, gate-level simulation, size, equivalence,
-rtl, structure, crossings, placement, macros, grid, power (120.1 mW at TT on
-the workload), ir, parasitics, corners, sdc, constrained, exceptions, clocks
-and goals, and port skew, clock slew, hold at every corner in both modes,
-setup at TT and FF and setup in shift mode meet their limits. The scan flush (30 chains, 16,025 flops) and
-`scripts/check_targets.tcl` pass on the same views. `make views` reads the
-constraints after the tree flag and the extraction, and its SDC names a
+test, except R12. On run 28's final database and GDS, sign-off passes
+lock, size, structure, design, crossings, placement, equiv, coverage,
+bench, lvs, grid, parasitics, corners, rtl, macros, power (120.3 mW at TT
+on the workload), exceptions, clocks, constrained, sdc, gatesim, ir,
+routing, drc, mutants and goals, and port skew, clock slew, hold at every
+corner in both modes, setup at TT and FF and setup in shift mode meet
+their limits. The scan flush (30 chains, 16,025 flops) and
+`scripts/check_targets.tcl` pass on the same database. `make views` reads
+the constraints after the tree flag and the extraction, and its SDC names a
 reference register for all 2,474 port delays (`scripts/check_port_delays.py`;
 the order of da80ea2 gave none).
 
@@ -92,56 +95,63 @@ drawn windows only (101 of 504 a draw).
 
 Open:
 
-- Setup: -218.8 ps at SS on 170 endpoints (TNS -6.13 ns), the worst from
-  `gen_queue[1].queue.head[39]` to the read gate enable of bank 1's lane.
-  The repair on the last route (`flow/route_repair.tcl`) swaps threshold
-  voltages only and ends there, with 5.4% SLVT. The backlog count of rule
+- Setup: -181.2 ps at SS on 30 endpoints (TNS -2.19 ns), the worst from
+  `gen_bank[2].lane.compare_valid` to the clock gate enables of hit FIFO
+  0's entries (`merge.g_hit_fifo[0].g_entry[*].u_entry_gate`). The repair
+  on the last route (`flow/route_repair.tcl`) swaps threshold voltages
+  only and ends there, with 5.2% SLVT. The backlog count of rule
   5 (5f40977) added a path of about 35 cells from the hit FIFO tail tags
   through the search for the newest tag to `merge.items_hits_q` (-150.7 ps
   at sign-off in run 24). Taking the newest tag from the lanes' notices
   into a register of its own would leave a subtraction and a compare on
   it; that change has not been made.
 - Post-route reroute: the post-route stage repairs on the route stage's
-  extraction and then routes every net again, and the nets that its repair
-  changed go round: run 26's stage, repeated to round 6 (run 27), read
-  -333.2 ps after round 6 and -334.6 ps after round 16, against -88.3 ps in
-  its own estimate. The incremental global route counts every detailed
-  wire as used tracks and frees a changed net's tracks only when it
-  destroys that wire itself. The route repair stage after it changes no
-  wire, since the detailed router did not converge on the routed database
-  once nets were unrouted (4,761 and 10,611 violations in the two trials of
-  run 27, whose scripts stand at 3739be0 and febc117; runs 20 to 22 on run
-  19's route: `runs/20_hybrid_guides.rst`, `runs/21_released_tracks.rst`,
-  `runs/22_changed_nets_only.rst`, scripts at 57ec6e3, 4651d4c and
-  3e027b0). None of these is in the flow, nor is the move of late port
-  registers' clock pins tried in run 21.
+  extraction (-82.0 ps in its own estimate in run 28) and then routes every
+  net again, and the nets that its repair changed go round: run 28's stage
+  read -278.7 ps (TNS -71.04 ns) on its extraction after the route, which
+  the route repair stage brings to -181.2 ps. The route repair stage
+  changes no wire, since the detailed router did not converge on a routed
+  database once nets were unrouted (4,761 and 10,611 violations in the two
+  trials of run 27, whose scripts stand at 3739be0 and febc117; runs 20 to
+  22 on run 19's route: `runs/20_hybrid_guides.rst`,
+  `runs/21_released_tracks.rst`, `runs/22_changed_nets_only.rst`, scripts
+  at 57ec6e3, 4651d4c and 3e027b0). None of these is in the flow, nor is
+  the move of late port registers' clock pins tried in run 21.
 - The flow's hold view adds 15 ps of margin to every register and SRAM
-  that a port feeds, and 16 endpoints stayed under its 5 ps aim in run 27
-  (worst -3.6 ps in that view) while sign-off's hold was met; the two
-  views differ by that margin.
-- Routing, drc and lvs: the post-route route runs to round 16 and left 34
-  router violations, which run 27 keeps and which give 4 deck markers on
-  the windows read, 7 short-edge gaps from the own deck, 6 shorts traced by
-  lvs and 28 violations in sign-off's routing check; 1,138 slew pins and 1
-  capacitance pin at SS. 23 of the 34 lie beside the supply via stack
-  column under the M5 strap at x = 71.58 um, among the candidate queue
-  entries, and 7 at x = 77 to 82 um, y = 73 to 81 um; curing them needs a
-  placement or supply change there and a full run. A further router run on
-  the post-route database (`make route_cleanup`, not part of `make final`)
-  was stopped halfway through its first round and is not judged.
+  that a port feeds; run 28's route repair left 4 endpoints under its 5 ps
+  aim in that view after its last round, while sign-off's hold was met;
+  the two views differ by that margin.
+- Slew: 909 pins over the 0.32 ns limit at SS (624 at TT, 587 at FF), the
+  worst `fanout.lane_history0[240]` D at 1.15 ns, on nets that the
+  post-route reroute took on detours.
+- DRC windows: sign-off's drc check runs the flow's deck on 101 of the
+  die's 504 windows, and no other draw was read on run 28's GDS. The own deck (`short_edges.drc`) and the
+  router's own check cover the whole die.
+- `make check` on the placed database fails two hold buffer room items:
+  beside displacement macros `gen_group[0].gen_offset[1]` and
+  `gen_group[1].gen_offset[0]` it counts 7.9 and 4.7 um2 free against 8.5,
+  since the cells moved off the supply via stack columns and one column
+  (x = 39.12 um) lies in the second band. Hold was met at sign-off.
+- Global route overflow: 228 after the tree, 106 of it in horizontal
+  demand over displacement macro `gen_group[2].gen_offset[0]` (only M6
+  crosses it) and in the 6 um gap between it and bank 1. The detailed
+  router cleared it; the floorplan there is unchanged.
 - ECO: the kit-update ECO (`make eco`, `flow/eco.tcl`,
   `scripts/kit_update.py`, `signoff/pme_eco.toml`, `scripts/check_eco.tcl`)
-  ran on run 24's layout (run 25, `runs/25_eco.rst`), not on run 27's. Since
-  552ac67 its route runs to round 16 and the repair in place of the route
-  repair stage follows it; that version has not been run. Run 25 replaced all 12,374 banned
-  instances and `scripts/check_eco.tcl` passes (484 changed instances of
-  2,460 allowed; macros, pass-through flops and pins unchanged), but its
-  reroute of 20,396 changed nets took them round as in the post-route
-  stage: its repair read -111.0 ps in its own estimate and sign-off -1,137.6
-  ps at SS, with 508 router violations, 52 deck markers and 74 lvs shorts.
-  Its sign-off run ended SIGNOFF FAIL (22 pass); crossings failed for want
-  of the core ready entry in `signoff/pme_eco.toml`, and passes alone once
-  it is added. The ECO is not signed off.
+  has not finished a run on run 28's layout, and the ECO is not signed off.
+  Its last finished run is run 25 (`runs/25_eco.rst`, recorded at 378efec),
+  on run 24's layout with the ECO scripts of 3682d7b. Run 25 replaced all
+  12,374 banned instances and `scripts/check_eco.tcl` passes (484 changed
+  instances of 2,460 allowed; macros, pass-through flops and pins
+  unchanged), but its reroute of 20,396 changed nets took them round as in
+  the post-route stage: its repair read -111.0 ps in its own estimate and
+  sign-off -1,137.6 ps at SS (1,825 endpoints), -551.6 ps at TT and -390.5
+  ps at FF, hold -9.6 ps at FF on 12 endpoints in both modes, 508 router
+  violations, 52 deck markers and 74 lvs shorts. Since 552ac67
+  `flow/eco.tcl` routes to round 16 and ends with the route repair stage's
+  swaps in place, and since fe81622 it keeps its new cells off the supply
+  via stack columns; that version has not finished a run. It does not
+  carry `flow/port_skew.tcl`.
 - Throughput condition: narrower than the requirement's, as listed in the
   targets table. R12: back-to-back packets of one beat run at 57% of the
   full rate.
@@ -177,13 +187,14 @@ lock,design,bench,mutants,coverage`, the flow through global placement with
 database, and `scripts/reset_check.sh`, a four-state Icarus simulation of
 the synthesized netlist in which no control output may be unknown after
 reset. `make place` builds through detailed placement and `make check`
-checks it; `make cts`, `make global_route`, `make route`, `make post_route` (repair on the route stage's extracted wires, then every net routed again), `make route_repair` (repair in place on the post-route stage's extraction) and `make final` carry on to the GDS,
+checks it; `make cts`, `make global_route`, `make route`, `make post_route` (repair on the route stage's extracted wires, then every net routed again), `make route_repair` (repair in place on the post-route stage's extraction, with the port registers' clock buffers) and `make final` carry on to the GDS,
 `make views` writes the hand-off views (one session a corner, with a check that the SDC's port delays name their reference registers), and `make signoff` rebuilds
 everything and runs the full sign-off with the project's own scripts
 (`scripts/check_targets.tcl`, the scan flush and the reset check).
 `make congestion` routes a placed design globally to judge its congestion.
 `make route_cleanup` runs the router again on the post-route database (a
-trial stage, not part of `make final`).
+trial stage of 5f2abd4, outside `make final` and CI; run 28's post-route
+route, which left no violation, does not need it).
 `make eco` builds the kit update and runs the ECO on the final database, and
 `make eco_signoff` signs it off with `signoff/pme_eco.toml` and
 `scripts/check_eco.tcl`.
