@@ -264,6 +264,15 @@ once it is.
      - 228
      - none: 0 router violations after round 14, no deck marker on the windows read, no short-edge gap, lvs and routing clean
      - 26,754 routed
+   * - `29 <29_eco.rst>`_
+     - fe81622 [18]
+     - ECO on run 28's final database, repair after the route not finished
+     - -1,223.1 after the reroute (stage's own extraction, SS)
+     - -191,460
+     - -15.8 ps in the flow's view (SS)
+     - not reported
+     - 70 router violations after round 16 of the reroute; not signed off
+     - not reported
 
 [1] Run 02 used the stage scripts of d9036a0 on the placed database of
 run 01, whose RTL still had 24 scan ports.
@@ -324,3 +333,7 @@ at 14 threads; its measurement repeated run 26's post-route stage with
 [17] Run 28 took the RTL of 5f40977 and the stage scripts of fe81622 to
 the post-route stage and of 6a0dcbc for the route repair stage (the two
 differ only there), built from synthesis at 14 threads on a new machine.
+
+[18] Run 29 ran the ECO (``make eco``, ECO scripts of fe81622) on the
+final database of run 28 before its port skew swaps, at 14 threads,
+beside run 28's sign-off runs.

@@ -1,0 +1,77 @@
+=====================================================
+Run 29: kit-update ECO on run 28 (not finished)
+=====================================================
+
+Run 29 ran the kit-update ECO (``make eco``: ``scripts/kit_update.py`` and
+``flow/eco.tcl`` of fe81622, 14 threads) on run 28's final database, the
+one that the first sign-off run of run 28 read (before the route repair's
+two port skew swaps of 6a0dcbc; ``flow/eco.tcl`` does not carry
+``flow/port_skew.tcl``). It ran beside run 28's sign-off runs, a CI run and
+two drc draws, part of the time at the lowest priority. It is not signed
+off, and its stage had not finished when this record was written: its
+repair in place after the route was still running.
+
+1 Kit update and replacement
+============================
+
+The kit update bars 24 cells and raises M1 to M7 capacitance by 10% (in
+``setRC.tcl`` and in 2,005 rows of the extraction rules). On the stage's
+own extraction at SS (flow's view, hold with 15 ps of margin on the
+registers and SRAMs that ports feed)::
+
+    figure                    start (new kit)   after replacement   after reroute
+    WNS                       -241.9 ps         -243.3 ps           -1,223.1 ps
+    TNS                       -9.59 ns          -7.01 ns            -191.46 ns
+    hold                      +4.2 ps           -10.6 ps            -15.8 ps
+
+The stage replaced all 12,379 banned instances, every one by resizing.
+repair_design inserted 176 buffers on 557 nets, setup repair ended at
+-105.8 ps on ``merge.items_hits_q[3]`` in its own estimate (235 cells
+resized, 201 by threshold voltage) and hold repair at +3.4 ps with 4
+buffers. The supply column blockages (93, 1,670 um2) were set again, and
+68,285 unchanged cells were locked while the new and resized ones were
+legalised. 20,155 nets had changed, and every signal net (61,846 more) was
+routed again from the guides::
+
+    round     0       1       2       3      4      5    6    7    8    9    10   11   12  13  14  15  16
+    run 25    75,167  20,692  17,419  2,667  1,178  723  508  -    -    -    -    -    -   -   -   -   -
+    run 29    72,600  19,234  15,676  2,255  1,128  774  545  437  399  316  206  105  84  73  73  71  70
+
+70 violations were left after round 16: 33 at x = 71.6 to 73.3 um, y =
+52.5 to 55.9 um (beside the strap pair at x = 71.52 um, in the part of
+the band under bank 1 where run 26's route also stuck, and where run 28's
+global route overflowed), 23 at x = 160 um, y = 100 to 120 um (11 of them
+M6 shorts over bank 2's west edge), the rest scattered. 14 of the 70 lie
+within 0.5 um of a strap column.
+
+As in run 25, the reroute of every net lost what the repair had won, here
+from -105.8 ps in the repair's estimate to -1,223.1 ps on the extraction.
+
+2 Repair after the route
+========================
+
+On the extraction of the routed database at the updated RC the repair in
+place (``repair_in_place`` of ``flow/repair_routed.tcl``) held 5,885 clock
+tree cells, clock gates and hold buffers and started its threshold-voltage
+swaps at WNS -1,223.1 ps, TNS -191.46 ns and hold -15.8 ps. After 1,216
+iterations (943 cells swapped) its own estimate read WNS -911.0 ps on
+``fanout.lane_history1[268]`` D with 1,745 endpoints failing, and it was
+still working through them when this record was written. During it the
+estimator warned 1,001 times of a pin without a route (EST-0026, for
+example ``_084365_/B`` of ``net22241``); the swaps in the session run with
+the global router's incremental state, under which run 27 found that a
+swap takes the wires off the swapped cell's nets, so those warnings may
+come from the session rather than from the route. Whether the routed
+database has open nets was not checked.
+
+3 Not done
+==========
+
+- Sign-off of the ECO (``make eco_signoff``) was not run: the stage had
+  not finished. The ECO's hold, setup, drc, lvs and routing figures of
+  sign-off are therefore unknown for this layout; the router's 70
+  violations make drc, lvs and routing failures likely.
+- ``flow/eco.tcl`` has no port skew repair (``flow/port_skew.tcl``).
+- Why the ECO's reroute costs about four times what run 28's post-route
+  reroute cost (-1,223.1 against -278.7 ps on each stage's extraction) was
+  not found; the path reports of the ECO's extraction were not read.
