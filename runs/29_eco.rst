@@ -46,6 +46,11 @@ within 0.5 um of a strap column.
 
 As in run 25, the reroute of every net lost what the repair had won, here
 from -105.8 ps in the repair's estimate to -1,223.1 ps on the extraction.
+The stage's end report of that extraction names as the worst endpoints
+``gen_group[2].gen_offset[0].hasher.hash[11]`` D (data arrival 2,609.8
+ps, slack -1,223.1 ps), the enables of queue 5's head and second pointer
+clock gates (-884.2 and -895.3 ps) and hashes 14 and 9 of the same hasher
+(-810.2 and -780.0 ps), and counts 3,377 slew and 56 capacitance pins.
 
 2 Repair after the route
 ========================
@@ -74,4 +79,7 @@ database has open nets was not checked.
 - ``flow/eco.tcl`` has no port skew repair (``flow/port_skew.tcl``).
 - Why the ECO's reroute costs about four times what run 28's post-route
   reroute cost (-1,223.1 against -278.7 ps on each stage's extraction) was
-  not found; the path reports of the ECO's extraction were not read.
+  not found: only the endpoint list above was read, not the full paths.
+  The worst endpoints lie in the hashers, which are XOR trees; the ECO
+  turns the barred XOR2xp5 and XNOR2xp5 into XOR2x1 and XNOR2x1. How many
+  of the resized cells lie in the hashers was not counted.
