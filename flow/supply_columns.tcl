@@ -1,16 +1,17 @@
 # ============================================================================
-# supply_trim.tcl : removal of the shortest supply strap pieces
+# supply_columns.tcl : supply strap pieces and the cells beneath the straps
 # ============================================================================
 #
 # Between each displacement macro and the bank above it the core grid leaves
 # M5 pieces of 1.13 um (VDD) and 1.67 um (VSS), 18 in all, cut short by the
-# two macros' halos. Each feeds the four to five rails of that 6 um gap from
-# the M6 piece that crosses it, and each holds a via stack from M2 to M5 on
+# two macros' halos. Each feeds three (VDD) or four (VSS) rails of that gap
+# from the M6 piece that crosses it, and each holds a via stack from M2 to M5 on
 # every rail it crosses, in the gap where the banks' and the displacement
 # macros' pin nets turn. Run 26's post-route route left 7 of its 34
 # violations beside the piece at x = 82.32 um, and run 24's GDS broke the V4
-# spacing rule at its lower end. The rails there are fed as well by the full
-# straps 5.4 um to either side, so the pieces go.
+# spacing rule at its lower end. Without the pieces every shape of VDD and
+# VSS stays connected (check_power_grid in pdn.tcl), and run 28's static
+# drop was 2.75% at worst.
 #
 # trim_supply_stubs removes every M5 piece of VDD and VSS shorter than half
 # the strap pitch (2.7 um; the next shortest pieces are the 10.4 um straps
@@ -82,10 +83,11 @@ proc trim_supply_stubs {} {
 # supply_column_blockages puts a placement blockage over each strap pair that
 # holds such stacks, from its first to its last stack and as wide as the
 # stacks' pads, stopping short of the fixed row-end and tap cells, so that
-# legalisation moves every other cell off the columns. On run 28's tree
-# database it covered 1,670 um2 in 93 blockages, and one legalisation moved
-# 33,378 cells by 0.6 um on average (6.1 um at most) for 1.4% more wire
-# length. The blockages stay in the database through every later
+# legalisation moves every other cell off the columns: 93 blockages of
+# 1,670 um2 in all. In run 28 the first legalisation under them ended at
+# 1.0% more wire length than without them; with every cell locked but those
+# beneath a column, 443 hit FIFO flops found no site (DPL-0036), so the
+# legalisation moves all cells. The blockages stay in the database through every later
 # legalisation and are removed before the final fill
 # (drop_supply_column_blockages), which must close the gaps.
 

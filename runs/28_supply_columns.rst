@@ -32,8 +32,8 @@ at x = 71.72 to 71.83 um).
 
 The 18 shortest M5 pieces (1.13 um for VDD, 1.67 um for VSS) stand in the
 6 um gaps between the displacement macros and the banks, where the pin
-nets of both turn. Each feeds the four or five rails of its gap from an M6
-piece, and the full straps 5.4 um to either side feed the same rails.
+nets of both turn. Each feeds three (VDD) or four (VSS) rails of its gap
+from an M6 piece; the rails also reach the straps on either side.
 
 A trial global route of the unchanged placement (``make congestion``,
 stage scripts of e5b7ed8) overflowed 49, 3 of it in the 10 um bin at x =
@@ -59,9 +59,10 @@ band between the key macros and the lanes (x = 15 to 95 um and 185 to
 
 The blockages come after global placement: the placer charges every
 blockage to every fence as fixed area (run 10), so they could not go in
-earlier. Legalising run 28's tree database under them in a trial moved
-33,378 cells by 0.6 um on average; with every other cell locked, 443 flops
-of the hit FIFOs found no site (DPL-0036), so legalisation moves all cells.
+earlier. In a trial on the tree database of the stage scripts of e5b7ed8,
+one legalisation under them moved 33,378 cells by 0.6 um on average (6.1
+um at most); with every cell locked but the 12,710 beneath a column, 443
+hit FIFO flops found no site (DPL-0036), so legalisation moves all cells.
 
 3 Run to the route
 ==================
