@@ -193,9 +193,9 @@ the whole die.
 7 Not done
 ==========
 
-- The kit-update ECO on this layout (run 29, ``runs/29_eco.rst``) had
-  not finished when this record was written; it is not signed off. The
-  last finished ECO is run 25 (``runs/25_eco.rst``).
+- The kit-update ECO on this layout (run 29, ``runs/29_eco.rst``)
+  stopped in its repair after the route and is not signed off. The last
+  finished ECO is run 25 (``runs/25_eco.rst``).
 - Setup at SS (-181.2 ps) and slew (909 pins at SS) stay open.
 - The global route still overflows (228), mostly over and beside
   displacement macro ``gen_group[2].gen_offset[0]`` under bank 1; the

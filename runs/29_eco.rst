@@ -1,5 +1,5 @@
 =====================================================
-Run 29: kit-update ECO on run 28 (not finished)
+Run 29: kit-update ECO on run 28 (stopped in its repair)
 =====================================================
 
 Run 29 ran the kit-update ECO (``make eco``: ``scripts/kit_update.py`` and
@@ -8,8 +8,8 @@ one that the first sign-off run of run 28 read (before the route repair's
 two port skew swaps of 6a0dcbc; ``flow/eco.tcl`` does not carry
 ``flow/port_skew.tcl``). It ran beside run 28's sign-off runs, a CI run and
 two drc draws, part of the time at the lowest priority. It is not signed
-off, and its stage had not finished when this record was written: its
-repair in place after the route was still running.
+off: the stage stopped at the end of its repair after the route, with no
+database written (11,184 s, peak 26.0 GB).
 
 1 Kit update and replacement
 ============================
@@ -58,24 +58,36 @@ clock gates (-884.2 and -895.3 ps) and hashes 14 and 9 of the same hasher
 On the extraction of the routed database at the updated RC the repair in
 place (``repair_in_place`` of ``flow/repair_routed.tcl``) held 5,885 clock
 tree cells, clock gates and hold buffers and started its threshold-voltage
-swaps at WNS -1,223.1 ps, TNS -191.46 ns and hold -15.8 ps. After 1,216
-iterations (943 cells swapped) its own estimate read WNS -911.0 ps on
-``fanout.lane_history1[268]`` D with 1,745 endpoints failing, and it was
-still working through them when this record was written. During it the
-estimator warned 1,001 times of a pin without a route (EST-0026, for
-example ``_084365_/B`` of ``net22241``); the swaps in the session run with
-the global router's incremental state, under which run 27 found that a
-swap takes the wires off the swapped cell's nets, so those warnings may
-come from the session rather than from the route. Whether the routed
-database has open nets was not checked.
+swaps at WNS -1,223.1 ps, TNS -191.46 ns and hold -15.8 ps. Its setup part
+ran about 1,600 iterations and stayed at WNS -911.0 ps on
+``fanout.lane_history1[268]`` D in its own estimate, with 1,745 endpoints
+failing; its hold part took 11 cells to a slower threshold voltage in four
+rounds (7, 4, 3 and 3 endpoints under 5 ps; the fifth found no cell, with
+2 left). The stage's own check then stopped it (FLW-0093): instance
+``_062265_``, an ``AOI22xp33_ASAP7_75t_R``, had changed other than by a
+swap of flavour in place, so the swaps were not written. The frozen
+layout's route repair never met this (666 swaps in run 28). The AOI22xp33
+cells are not among the 24 barred ones; which master the setup repair's
+``vt_swap`` move gave it was not read.
+
+During the repair the estimator warned 1,001 times of a pin without a
+route (EST-0026, for example ``_084365_/B`` of ``net22241``); the swaps in
+the session run with the global router's incremental state, under which
+run 27 found that a swap takes the wires off the swapped cell's nets, so
+those warnings may come from the session rather than from the route.
+Whether the routed database (``build/pme_eco/post_route.odb``) has open
+nets was not checked.
 
 3 Not done
 ==========
 
-- Sign-off of the ECO (``make eco_signoff``) was not run: the stage had
-  not finished. The ECO's hold, setup, drc, lvs and routing figures of
-  sign-off are therefore unknown for this layout; the router's 70
-  violations make drc, lvs and routing failures likely.
+- Sign-off of the ECO (``make eco_signoff``) was not run: the stage wrote
+  no final database. The ECO's sign-off figures are therefore unknown for
+  this layout; the router's 70 violations make drc, lvs and routing
+  failures likely.
+- The repair's FLW-0093 stop is not mended: a swap that ``vt_swap``
+  proposes outside a cell's own flavours should be refused before it is
+  made, not found after.
 - ``flow/eco.tcl`` has no port skew repair (``flow/port_skew.tcl``).
 - Why the ECO's reroute costs about four times what run 28's post-route
   reroute cost (-1,223.1 against -278.7 ps on each stage's extraction) was

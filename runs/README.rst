@@ -266,7 +266,7 @@ once it is.
      - 26,754 routed
    * - `29 <29_eco.rst>`_
      - fe81622 [18]
-     - ECO on run 28's final database, repair after the route not finished
+     - ECO on run 28's final database, stopped in the repair after the route (FLW-0093)
      - -1,223.1 after the reroute (stage's own extraction, SS)
      - -191,460
      - -15.8 ps in the flow's view (SS)

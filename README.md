@@ -26,7 +26,7 @@ TT, FF and shift mode met, hold met everywhere) and slew (909 pins at SS)
 are open, each on its row in `signoff/pending`
 (`runs/28_supply_columns.rst`). The kit-update ECO is not signed off: on
 this layout (run 29) its route left 70 router violations and its stage
-had not finished; its last finished run (run 25, on run 24's layout, ECO
+stopped in its repair; its last finished run (run 25, on run 24's layout, ECO
 scripts of 3682d7b, recorded at 378efec) failed sign-off.
 
 ## Targets and results
@@ -35,7 +35,7 @@ scripts of 3682d7b, recorded at 378efec) failed sign-off.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, OCV | 1.0 GHz | missed: sign-off WNS -181.2 ps at SS in func mode (30 endpoints, TNS -2.19 ns); met at TT (+67.5 ps) and FF (+212.7 ps); shift mode met (+56.5 ps at SS) | run 28, 6a0dcbc |
 | Hold at FF | met | met: +5.0 ps at FF, +9.9 ps at TT, +12.6 ps at SS, in both modes | run 28, 6a0dcbc |
-| Kit-update ECO | passes sign-off as the frozen layout does | open: on run 28's layout (run 29) the reroute left 70 router violations and read setup -1,223.1 ps at SS on the stage's own extraction, and the stage had not finished (no GDS, no sign-off); the last finished ECO (run 25, on run 24's layout) read setup -1,137.6 ps at SS (frozen layout now: -181.2 ps), -551.6 ps at TT, -390.5 ps at FF, hold -9.6 ps at FF, 508 router violations, 52 deck markers, 74 lvs shorts | runs 29 (fe81622, not finished) and 25 (378efec) |
+| Kit-update ECO | passes sign-off as the frozen layout does | open: on run 28's layout (run 29) the reroute left 70 router violations and read setup -1,223.1 ps at SS on the stage's own extraction, and the stage stopped in its repair (FLW-0093; no GDS, no sign-off); the last finished ECO (run 25, on run 24's layout) read setup -1,137.6 ps at SS (frozen layout now: -181.2 ps), -551.6 ps at TT, -390.5 ps at FF, hold -9.6 ps at FF, 508 router violations, 52 deck markers, 74 lvs shorts | runs 29 (fe81622, stopped) and 25 (378efec) |
 | Throughput, workload | >= 1,980 bytes per kcycle | 1,997 | bench `workload`, CI at 337619e |
 | Throughput floor, one bank | >= 250 bytes per kcycle | 250 | bench `floor`, CI at 337619e |
 | Throughput condition | 2 bytes per cycle unless most lookups pass their fingerprint | missed: the full rate holds only while no bank receives more than one candidate a beat; otherwise one beat per largest bank load, 0.5 beats a cycle (1,000 bytes per kcycle) with two candidates a beat on one bank and 0.333 (667) with three, although fewer than half of the lookups pass (interface section 8). Measured 0.3334, 0.5000 and 0.2500 beats a cycle for bank loads 3 2 2 1, 2 1 1 0 and 4 2 2 0 | bench `rate` (its `bank_load` part), CI at 337619e |
@@ -147,9 +147,10 @@ Open:
   x = 71.6 to 73.3 um, y = 52.5 to 55.9 um in the band under bank 1, and
   read setup -1,223.1 ps and hold -15.8 ps at SS on its own extraction
   (the repair had estimated -105.8 ps before the reroute); its repair in
-  place had reached -911.0 ps in its own estimate and had not finished
-  when this was written, so the ECO has no GDS and no sign-off on this
-  layout. The last finished ECO is run 25 (`runs/25_eco.rst`, recorded at
+  place stayed at -911.0 ps in its own estimate and then stopped on its
+  own check (FLW-0093: the `vt_swap` move had given `_062265_`, an
+  AOI22xp33, a master other than one of its flavours), so the ECO has no
+  GDS and no sign-off on this layout. The last finished ECO is run 25 (`runs/25_eco.rst`, recorded at
   378efec), on run 24's layout with the ECO scripts of 3682d7b: it
   replaced all 12,374 banned instances and `scripts/check_eco.tcl` passes
   (484 changed instances of 2,460 allowed; macros, pass-through flops and
