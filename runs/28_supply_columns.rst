@@ -1,6 +1,6 @@
-===================================================================
+=====================================================================
 Run 28: no cell beneath the supply via stacks, a clean detailed route
-===================================================================
+=====================================================================
 
 Run 28 is a layout of the RTL of 5f40977, as runs 24 to 27, built from
 synthesis at 14 threads on a new machine. Its stage scripts are those of

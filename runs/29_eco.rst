@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Run 29: kit-update ECO on run 28 (stopped in its repair)
-=====================================================
+========================================================
 
 Run 29 ran the kit-update ECO (``make eco``: ``scripts/kit_update.py`` and
 ``flow/eco.tcl`` of fe81622, 14 threads) on run 28's final database, the
@@ -67,8 +67,10 @@ rounds (7, 4, 3 and 3 endpoints under 5 ps; the fifth found no cell, with
 ``_062265_``, an ``AOI22xp33_ASAP7_75t_R``, had changed other than by a
 swap of flavour in place, so the swaps were not written. The frozen
 layout's route repair never met this (666 swaps in run 28). The AOI22xp33
-cells are not among the 24 barred ones; which master the setup repair's
-``vt_swap`` move gave it was not read.
+cells are not among the 24 barred ones. The check does not say whether
+the cell's master or its place changed, and this was not read; by reading
+the stage, the hold part swaps only to a slower flavour of the same cell,
+so the setup repair's ``vt_swap`` move is the likelier source.
 
 During the repair the estimator warned 1,001 times of a pin without a
 route (EST-0026, for example ``_084365_/B`` of ``net22241``); the swaps in
@@ -85,9 +87,7 @@ nets was not checked.
   no final database. The ECO's sign-off figures are therefore unknown for
   this layout; the router's 70 violations make drc, lvs and routing
   failures likely.
-- The repair's FLW-0093 stop is not mended: a swap that ``vt_swap``
-  proposes outside a cell's own flavours should be refused before it is
-  made, not found after.
+- The repair's FLW-0093 stop is not mended, and its cause was not read.
 - ``flow/eco.tcl`` has no port skew repair (``flow/port_skew.tcl``).
 - Why the ECO's reroute costs about four times what run 28's post-route
   reroute cost (-1,223.1 against -278.7 ps on each stage's extraction) was

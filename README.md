@@ -148,10 +148,10 @@ Open:
   read setup -1,223.1 ps and hold -15.8 ps at SS on its own extraction
   (the repair had estimated -105.8 ps before the reroute); its repair in
   place stayed at -911.0 ps in its own estimate and then stopped on its
-  own check (FLW-0093: the `vt_swap` move had given `_062265_`, an
-  AOI22xp33, a master other than one of its flavours), so the ECO has no
-  GDS and no sign-off on this layout. The last finished ECO is run 25 (`runs/25_eco.rst`, recorded at
-  378efec), on run 24's layout with the ECO scripts of 3682d7b: it
+  own check (FLW-0093: `_062265_`, an AOI22xp33, had changed other than
+  by a swap of flavour in place), so the ECO has no GDS and no sign-off on
+  this layout. The last finished ECO is run 25 (`runs/25_eco.rst`,
+  recorded at 378efec), on run 24's layout with the ECO scripts of 3682d7b: it
   replaced all 12,374 banned instances and `scripts/check_eco.tcl` passes
   (484 changed instances of 2,460 allowed; macros, pass-through flops and
   pins unchanged), but sign-off read -1,137.6 ps at SS (1,825 endpoints),
