@@ -183,12 +183,12 @@ SLVT 5.2%, 4,226 of 80,876 instances, 30 chains of 317 to 544 flops, no
 pin off its edge); ``make views`` wrote the SS and FF views, and all 2,474
 port delays name a reference pin.
 
-``signoff run signoff/pme.toml --only drc --seed 3`` (-j 6, its own
-``--out``) drew another 101 windows and passed (no marker of the flow's
-deck). Read from the window files of both runs, the two draws hold 156
-distinct windows of the die's 504 (46 in both); the other 348 windows
-have not been read by the deck. The own deck and the router's check cover
-the whole die.
+``signoff run signoff/pme.toml --only drc --seed 3`` (-j 6) and ``--seed 4``
+(-j 3), each with its own ``--out``, drew 101 windows each and passed (no
+marker of the flow's deck). Read from the window files of the three runs,
+the three draws hold 204 distinct windows of the die's 504; the other 300
+windows have not been read by the deck. The own deck and the router's
+check cover the whole die.
 
 7 Not done
 ==========

@@ -46,7 +46,7 @@ scripts of 3682d7b, recorded at 378efec) failed sign-off.
 | Scan chains | <= 600 flops each | 30 chains, 317 to 544 flops, 16,025 of 16,025 scan flops chained; scan flush passes | run 28, 6a0dcbc |
 | Signal layers | M1 to M7, M8 and M9 power only | signals routed on M2 to M7, no signal wire on M8 or M9 | run 28, 6a0dcbc |
 | Static IR drop | <= 3% per rail | met: 2.75% worst rail (VDD; VSS 2.12%), 16 um bumps on a 50 um pitch per rail | run 28, 6a0dcbc |
-| DRC | clean | met on what sign-off reads: no marker of the flow's deck on 101 of the die's 504 windows, no M2 or M3 gap under 18 nm at short edges on the whole die (own deck), sign-off's routing check clean (0 violations, opens or shorts), lvs 0 shorts and 0 opens; a second draw (`--seed 3`) of 101 windows also has no marker, and the two draws hold 156 distinct windows; the other 348 were not read | run 28, 6a0dcbc |
+| DRC | clean | met on what sign-off reads: no marker of the flow's deck on 101 of the die's 504 windows, no M2 or M3 gap under 18 nm at short edges on the whole die (own deck), sign-off's routing check clean (0 violations, opens or shorts), lvs 0 shorts and 0 opens; two more draws (`--seed 3`, `--seed 4`) of 101 windows each also have no marker, and the three draws hold 204 distinct windows; the other 300 were not read | run 28, 6a0dcbc |
 | Cells | about 50,000, ceiling 100,000 | 66,531 synthesized from the RTL of 5f40977 (sign-off's count 66,511) | run 28, 5f40977 |
 | Port skew at SS | <= 50 ps from the mean | met: 42.1 ps (55.3 ps before the route repair's two clock buffer swaps) | run 28, 6a0dcbc |
 | Clock slew at TT | <= 60 ps | met: 37.4 ps | run 28, 6a0dcbc |
@@ -126,8 +126,9 @@ Open:
   worst `fanout.lane_history0[240]` D at 1.15 ns, on nets that the
   post-route reroute took on detours.
 - DRC windows: sign-off's drc check runs the flow's deck on 101 of the
-  die's 504 windows; a second draw (`--seed 3`) found no marker either, and
-  the two hold 156 distinct windows, so 348 windows have not been read.
+  die's 504 windows; two more draws (`--seed 3` and `--seed 4`) found no
+  marker either, and the three hold 204 distinct windows, so 300 windows
+  have not been read.
   The own deck (`short_edges.drc`) and the
   router's own check cover the whole die.
 - `make check` on the placed database fails two hold buffer room items:
